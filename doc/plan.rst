@@ -1,0 +1,676 @@
+Hutch-OSUX specification
+========================
+
+Hutch-OSUX switches OSU payload blocks between eight line ports through one
+shared buffer. It is the OSU container switch of an 800G metro OTN switch
+chip, built in the ASAP7 kit with a 1.35 GHz core clock. Each line port is a
+hardened partition, ``osux_port``, instantiated eight times as ``u_port0`` to
+``u_port7`` in the top level, ``osux_top``. The top holds the lookup, the queue
+manager, the slot allocator with the write and read arbiters and crossbars,
+the calendar schedulers, the APB register block, the port clock multiplexers
+and all 92 SRAM macros. Both levels are signed off in three modes: ``otu4``
+(every port at 100G, the main mode), ``otu2`` (every port at 10G) and ``scan``
+(scan shift). The ports are mutually asynchronous, so a mix of rates is
+covered by the two rate modes.
+
+The ports, registers and the outcome of every collision that software or a
+line can cause are given in the interface description (see *Hutch-OSUX
+interface*). This document gives the structure, the pipelines and the
+derived budgets.
+
+Frames
+------
+
+A frame is one 192-byte OSU payload block. On the line it is twelve 128-bit
+words, word 0 marked by ``sof``. In the shared buffer it is six 256-bit
+sixths. Sixth *k* holds word *2k* in bits [127:0] and word *2k+1* in bits
+[255:128].
+
+Word 0 carries the OSU header in its upper 64 bits.
+
+.. list-table:: OSU header in word 0
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - [127:124]
+     - type
+     - 1 is a data OSU, 0 an idle OSU; other values are treated as idle
+   * - [123:120]
+     - reserved
+     - carried unchanged
+   * - [119:112]
+     - TPN
+     - tributary port number; looked up at ingress, rewritten at egress
+   * - [111:80]
+     - timestamp
+     - carried unchanged
+   * - [79:72]
+     - reserved
+     - carried unchanged
+   * - [71:64]
+     - HCRC
+     - header CRC
+   * - [63:0]
+     - payload
+     - first 8 bytes of the payload
+
+The header CRC is CRC-8 with the generator x^8 + x^2 + x + 1 (0x07), initial
+value 0, no reflection and no final inversion, computed over bits [127:72]
+taken from bit 127 downwards. An idle OSU is word 0 with every header field
+zero (its HCRC is then 0x00) followed by eleven zero words.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - port clock
+     - frame time
+     - core cycles per frame
+   * - 100G
+     - otu4_clk, 873.5 MHz (1144.8 ps)
+     - 13.74 ns
+     - 18.55
+   * - 10G
+     - otu2_clk, 83.66 MHz (11953 ps)
+     - 143.4 ns
+     - 193.6
+
+A line may present a valid word in every cycle, so the switch sustains one
+frame per 12 port cycles on every port at once. At 8 x 100G the buffer takes
+8 x 6 sixths every 18.55 core cycles, 2.59 writes and 2.59 reads per cycle,
+which is 0.647 of each bank's write port and of each bank's read port.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - core_clk
+     - top port, core PLL
+     - 740.7 ps
+     - otu4, otu2
+   * - otu4_clk_N
+     - top port, line synthesizer
+     - 1144.8 ps
+     - otu4, otu2, scan
+   * - otu2_clk_N
+     - top port, line synthesizer
+     - 11953 ps
+     - otu4, otu2, scan
+   * - pclk
+     - top port
+     - 10 ns
+     - otu4, otu2
+   * - scan_clk
+     - top port
+     - 8 ns
+     - scan
+
+All clocks are asynchronous to each other. The constraints are in ps and fF.
+Setup uncertainty is 3% of each period, hold uncertainty 10 ps, and the
+on-chip variation derate 5% early and late on cells and nets, with 10% on
+the SRAM macros because their Liberty view is typical only.
+
+Port clock multiplexer
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each port clock is built at the top, south, beside the rate-clock pins, by
+``u_clkmux<N>`` (module ``port_clk_mux``). The rate select is bit 1 of the
+port's control register (0 selects otu4_clk, 1 selects otu2_clk).
+
+The glitch-free part has one clock gate for each rate clock. The two gated
+clocks are joined by an OR cell, and the result passes a scan multiplexer
+(``scan_mode`` selects ``scan_clk``) whose output drives the partition pin
+``port_clk``. Each side works as follows:
+
+1. The side's enable request is "this side selected and the other side
+   stopped". It passes a two-flop synchronizer on the side's own clock, and
+   the synchronizer output drives the clock gate's enable.
+2. The gate's latch is closed while the clock is high, so the gate stops at
+   the first falling edge after the enable falls, with its output low.
+3. A flop on the falling edge of the side's clock samples the inverted
+   enable. Its output is the side's "stopped" status, and it rises exactly
+   when the gate output has gone low.
+4. The other side synchronizes that status before it may enable its gate.
+
+The gate being opened first sees its enable at a rising edge while its
+output is low, and its first output pulse is a full high phase. The gate
+being closed ends on a full high phase, and the other gate cannot start until
+at least two of its own cycles after the stop. No output phase is therefore
+shorter than the shorter half period of the two clocks, 572.4 ps. The
+multiplexer's enable and status registers and its reset synchronizers are
+reset asynchronously by core_rst_n, and after a reset the selected side starts
+within three of its clock cycles. The multiplexer's registers stay on the rate
+clocks in scan mode and are on no scan chain.
+
+In the otu4 and otu2 modes, case analysis holds the deselected gate's output
+at 0 and scan_mode at 0. The selected gate's enable is left free, because the
+static timer passes no rising edge through an ICG whose enable is held at 1.
+
+Scan clocking
+~~~~~~~~~~~~~
+
+core_clk and pclk each pass a scan multiplexer at their roots (``u_core_clk_mux``,
+``u_pclk_mux``), so in scan mode every scan flop is on scan_clk. In the
+partition's own constraints, ``port_clk`` carries otu4_clk or otu2_clk by
+mode, and in scan mode one clock, scan_clk, is created on both core_clk and
+port_clk. The partition's Liberty views are therefore the same at both rates.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum low time
+     - clears
+   * - core_rst_n
+     - core_clk
+     - 40 ns
+     - the top's core logic, every partition's core side, both halves of every
+       crossing buffer, the traffic configuration registers and the counters.
+       Connection tables and calendars keep their contents. Queue state is
+       cleared by hardware in the 256 core cycles after release.
+   * - presetn
+     - pclk
+     - 30 ns
+     - the APB interface and the pclk half of the register bridge only
+   * - line_rst_n_N
+     - port N's clock
+     - 40 ns
+     - partition N's port side and both halves of its crossing buffers. Its
+       core side discards the egress frames it holds and ends an ingress frame
+       in flight with ig_abort. The top closes egress N and discards every
+       frame queued for it.
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in each clock that it reaches. Logic behind a synchronizer uses
+synchronous reset. The reset synchronizers and the port clock multiplexers'
+enable registers are the only flops with an asynchronous reset. In scan mode
+every synchronized reset is held inactive.
+
+A crossing buffer has one reset, the AND of core_rst_n and its port's
+line_rst_n, with a synchronizer on each side. Both sides enter the reset
+together, because the assertion is asynchronous, and each leaves two of its
+own clock edges after release. A side that leaves first finds the other side's
+pointer at zero and so sees an empty buffer (reader) or a free buffer
+(writer), which is the true state.
+
+The minimum lengths are set by the slowest clock that each reset must reach
+and by the core side that must see it. A line reset or a core reset reaches
+the port side of a partition, whose slowest clock is otu2_clk, and the core
+side: three otu2 cycles plus three core cycles are 38.1 ns, so 40 ns is
+required. presetn reaches pclk only: three pclk cycles are 30 ns. Pulses
+shorter than these are not supported.
+
+What each reset alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+core_rst_n alone
+   Every buffered frame is lost. The port sides keep running: ingress frames
+   arriving while the crossing buffer is in reset are dropped at word 0 and
+   counted, and a frame cut by the reset is abandoned. The egress port side
+   ends a frame that it is sending with zero words and sends idle OSUs until
+   frames flow again. The APB interface waits: an access that is in progress
+   or arrives during the reset completes after the reset and the queue
+   initialization, with pready held low until then. ig_ready stays low and no
+   egress position is taken until queue initialization ends. The traffic
+   configuration returns to its reset values, so software must enable the
+   ports again. The rate selects return to 100G.
+
+presetn alone
+   Traffic and its configuration are untouched. An access in progress is
+   abandoned, and the bridge refuses a new request until the core side has
+   seen the abandoned one finish, so an access in the first pclk cycle after
+   release waits a few cycles and then completes normally.
+
+line_rst_n_N alone
+   While it is held, port N sends nothing (tx_valid low) and ignores rx. Its
+   ingress crossing buffer is emptied and the core side ends an ingress frame
+   in flight with ig_abort, so the top frees the frame's slot. Its egress
+   crossing buffer and staging are emptied, every sixth arriving from the top
+   is discarded, and a credit is returned for each discarded sixth, so the
+   top's credit count for port N comes back to full. The top sees the reset
+   through st_line_reset, closes egress N, frees the slot of every frame that
+   completes for egress N, and drops new frames for egress N at lookup. After
+   release, egress N stays closed until a sweep of its 256 queues has freed
+   every frame queued for it (at most about 1,300 core cycles). Only then does
+   its scheduler restart, at calendar position 0. Other ports lose nothing.
+
+Partition ``osux_port``
+-----------------------
+
+The partition has a port side on ``port_clk`` and a core side on
+``core_clk``, joined by two crossing buffers.
+
+Ingress port side: ``ig_frame``
+   Registers rx words. Delineates a frame on rx_sof and counts words 0 to 11;
+   a word without a frame in progress is discarded, and a new rx_sof inside a
+   frame ends the old frame as a truncated frame. Checks the header CRC and
+   the type in word 0, and discards an idle OSU without counting it. Drops a
+   frame with a failed CRC (event ``ev_crc_error``). Drops a whole frame at
+   word 0 (event ``ev_full_drop``) when the port is disabled or fewer than
+   ``CROSSING_DEPTH - 7`` free words are seen. If the buffer is full at a later
+   word, or the frame is truncated, the rest of the frame is discarded and an
+   abort entry is written as soon as there is room, before any later frame.
+
+Ingress core side: ``ig_pack``
+   Reads one word per core cycle from the ingress crossing buffer, pairs words
+   into sixths, and drives the ig_ interface. ig_tpn is taken from word 0 and
+   is valid with ig_sof. An abort entry becomes a transfer with ig_abort and no
+   data. If the crossing buffer enters reset while a frame is partly sent,
+   ig_pack ends the frame with ig_abort.
+
+Egress core side: ``eg_unpack``
+   Takes every eg_ transfer into a staging buffer of 12 entries. A data frame
+   takes six entries, an idle request one. The TPN from eg_tpn replaces
+   header bits [119:112] of word 0. A frame moves into the egress crossing
+   buffer, one word per core cycle, only once all six of its sixths are in
+   staging; an idle request becomes twelve idle words. One eg_credit is
+   returned for every two words that leave the crossing buffer, counted on the
+   synchronized read pointer, and one for every sixth discarded during a line
+   reset (an idle request that is discarded returns six). An assertion fails
+   if a transfer arrives while staging is full.
+
+Egress port side: ``eg_frame``
+   At each frame boundary with tx_ready high, starts the frame at the head of
+   the crossing buffer if its word 0 is there, else builds an idle OSU itself
+   (event ``ev_underrun``). Recomputes the header CRC of word 0 and sends
+   twelve words, one in each cycle with tx_ready high. tx_valid is high in
+   every cycle outside line reset. tx_sof marks word 0.
+
+Crossing buffers: ``cdc_fifo``
+   One for each direction, ``CROSSING_DEPTH`` words of 128 bits plus sideband
+   (ingress: sof and abort; egress: sof). Gray pointers cross through two-flop
+   synchronizers. Each storage word is written through its own clock gate.
+   The reader takes a word by a multiplexer on its read pointer from storage
+   that the writer's clock wrote.
+
+Crossing depth
+~~~~~~~~~~~~~~
+
+The requirements accept 4 to 13 words. A slot is free for the writer again
+only after the pointer round trip: the reader sees the write after its
+two-flop synchronizer and reads it in the next core cycle, and the writer sees
+that read after its own synchronizer. At 100G this is 4.3 to 6.6 words. A
+buffer under 7 words therefore stalls a 100G line with no bank contention at
+all, and depths under 7 are not used. The stall cover of the core side is
+(CROSSING_DEPTH - 6.6) x 1.545 core cycles, 8.3 cycles at 12. The word-0
+threshold follows from the same round trip: up to 7 words of seen fill are the
+round trip itself, so a frame is dropped only when the free words seen at word
+0 are fewer than CROSSING_DEPTH - 7. The depth is the parameter
+``CROSSING_DEPTH`` in ``osux_pkg``, planned at 12 and chosen at the first
+synthesis within 7 to 13.
+
+Egress credits and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds ``12 + CROSSING_DEPTH / 2`` credits per port (18 at a depth of
+12), one credit per sixth, and takes six for every frame, data or idle. The
+credits cover the 12 staging entries and the crossing buffer. Because credits
+come back only as words leave the crossing buffer, staging can never overflow.
+A frame enters the crossing buffer only when complete, so the rest of a frame
+always follows word 0 faster than the line drains it, and eg_frame never runs
+dry inside a frame. With a whole next frame required in staging, a bank read
+may run about 20 core cycles late at depth 12 before the line sees an idle OSU.
+
+Top ``osux_top``
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - job
+   * - ``port_in``
+     - 8
+     - takes ig_ sixths into a four-entry buffer near the crossbar, issues the
+       lookup at ig_sof, waits for the frame's decision, and presents each
+       sixth of an accepted frame as a write request to address 6s + i.
+       Discards the sixths of a dropped frame. Issues the enqueue at frame end
+   * - ``lookup``
+     - 8
+     - reads ``conn_table[p]`` by TPN; no valid entry drops the frame. Requests
+       a slot for the entry's egress
+   * - ``slot_alloc``
+     - 1
+     - the free-slot bitmap and the per-egress frame counts; grants at most one
+       slot each cycle and refuses a frame whose egress is closed or holds its
+       slot limit
+   * - ``write_arb``
+     - 1
+     - grants each bank's write port to one port each cycle, round robin
+   * - ``write_xbar``
+     - 1
+     - 8-to-4 crossbar of address and sixth
+   * - ``buffer_bank``
+     - 4
+     - sixteen two-port macros as 512 rows x 256 bits, row-group decode and
+       read multiplexer
+   * - ``read_arb``
+     - 1
+     - grants each bank's read port each cycle to the requesting egress port
+       with the most unused credit, round robin on ties
+   * - ``read_xbar``
+     - 1
+     - 4-to-8 crossbar of sixths
+   * - ``port_out``
+     - 8
+     - registers eg_ transfers toward the partition
+   * - ``queue_mgr``
+     - 1
+     - eight queue engines (one per egress port, each owning ``queue_state[e]``)
+       and the four ``slot_link`` macros with their arbiters
+   * - ``cal_sched``
+     - 8
+     - per egress port: calendar, credits, dequeue, read requests in order,
+       idle requests, slot free
+   * - ``apb_regs``
+     - 1
+     - APB4 slave on pclk and a four-phase request and acknowledge bridge to
+       the core-side registers, counters and table windows
+   * - ``port_clk_mux``
+     - 8
+     - glitch-free and scan clock multiplexer of each port clock
+
+Shared buffer and slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer is 2,040 addresses of one sixth. A slot is six consecutive
+addresses, and sixth *i* of slot *s* (0 to 339) is at address a = 6s + i. The
+address is striped over the banks: bank a mod 4, row a div 4 (0 to 509). Each
+frame therefore uses every bank once or twice, and no traffic pattern can tie
+a busy pair of ports to one bank, or fill one bank while others are free.
+Rows 510 and 511 are unused.
+
+A bank is four row groups of 128 rows (row bits [8:7]) by four column slices
+of 64 bits. Each macro is a ``fakeregfile_128x64`` behind the wrapper
+``sram_2p_128x64``. A write request presented to a bank in cycle t (registered
+by the write crossbar) is written at the end of cycle t+1. A read request
+presented in cycle t is captured by the macros at the end of t, and the bank's
+registered rd_data is valid in cycle t+2.
+
+Allocation
+~~~~~~~~~~
+
+The free slots are a 340-bit flop bitmap in four groups of 85 (group s mod 4),
+each with a precomputed lowest free candidate. ``slot_alloc`` serves at most
+one request each cycle, round robin over the ports, and refuses it when the
+egress is closed or its frame count has reached its slot limit (APB, 42 by
+default, so that the eight defaults fit in 340). A refused frame is dropped
+whole at the top and counted (``LIMIT_DROPS`` of its ingress port). Each
+frame count rises with an allocation and falls when the frame's slot is
+freed. ig_ready falls only for write-port contention or a full port_in
+buffer, never for lack of a slot.
+
+Write arbitration
+~~~~~~~~~~~~~~~~~
+
+Each port_in presents at most one write request, for bank a mod 4. Each bank
+grants one request per cycle, round robin, and the grant is registered. In the
+cycle that its grant is high, port_in's head sixth and address are selected by
+the write crossbar and registered at the bank, and port_in withdraws the
+request. A port therefore writes at most one sixth every two cycles; it needs
+one every 3.09 cycles at 100G.
+
+Enqueue
+~~~~~~~
+
+When the last sixth of a frame has been granted, port_in requests an enqueue
+of (egress, queue, slot, new TPN) from the queue engine of the egress port.
+The engine accepts one request per operation, round robin over the ports; a
+port holds its request until accepted and does not start its next frame's
+enqueue before. An ig_abort after allocation sends the slot to the engine as a
+discard, which frees it.
+
+Queue engines
+~~~~~~~~~~~~~
+
+Each egress port e has one engine that owns ``queue_state[e]`` (256 queues,
+one ``fakeram7_256x32`` behind ``sram_1p_256x32``). An entry is nonempty,
+head[8:0], head_tpn[7:0] and tail[8:0]. The four ``slot_link`` macros hold one
+entry per slot (slot s in macro s mod 4 at index s div 4): next[8:0] and
+next_tpn[7:0], the TPN of the frame that the link points to.
+
+The engine executes one operation at a time, from start to its last write,
+so no operation can see state that another operation is about to change. The
+operations are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - from
+     - steps
+   * - dequeue (priority)
+     - cal_sched
+     - read queue_state; if empty, answer empty; else answer (head,
+       head_tpn); if head = tail, write the entry empty; else read
+       slot_link[head] and write head and head_tpn from it. Then signal done.
+   * - enqueue
+     - port_in
+     - read queue_state; if empty, write (nonempty, s, tpn, s); else write
+       slot_link[tail] = (s, tpn) and queue_state tail = s
+   * - discard
+     - port_in, or an enqueue while egress e is closed
+     - free the slot
+   * - sweep
+     - after a line reset of port e
+     - for each of the 256 queues: read the entry; while nonempty free the
+       head and follow its link to the tail; write the entry empty
+   * - initialize
+     - after core reset
+     - write all 256 entries empty
+
+A dequeue answers in the third cycle after its request (queue_state read,
+register), so the calendar path has a fixed latency when the engine is idle.
+A slot_link access waits for its macro's arbiter, which grants one of the
+eight engines each cycle, round robin; read data returns in the cycle after
+the grant. The scheduler frees a dequeued slot only after both its last read
+grant and the engine's done signal, so no engine can still hold a slot that
+is freed. Because links are written only at the tail and read only at the
+head, and a slot is linked only while it is in a queue, the single-operation
+engine needs no forwarding. The ordering rules were model-checked before the
+RTL was written (see Model checking).
+
+Operation cost at an idle link arbiter: dequeue about 6 cycles, enqueue 4.
+At 100G an egress port needs one dequeue and one enqueue every 18.55 cycles;
+two ingress ports at full rate into one egress need three operations, about
+14 cycles.
+
+Calendar scheduler
+~~~~~~~~~~~~~~~~~~
+
+Each ``cal_sched[e]`` owns ``calendar[e]`` (256 positions; an entry is
+valid and queue[7:0]). Positions 0 to CAL_LAST are used in turn and then wrap.
+A position is taken when the egress is open, the port is enabled, the previous
+frame's read requests have all been granted, and at least six credits are
+held. Taking it costs six credits. An invalid position, or a dequeue that
+finds its queue empty, sends one idle request (eg_sof and eg_idle). A
+dequeued frame's six sixths are requested from read_arb in order, one
+request outstanding at a time, so they return in order. The first carries
+eg_sof and the frame's new TPN.
+
+First-word latency
+~~~~~~~~~~~~~~~~~~
+
+Without contention, the first sixth of a position's frame is valid at the
+partition's eg_ pins within 11 core cycles of the cycle P in which the
+calendar address is driven:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - P, P+1
+     - calendar read, entry registered
+   * - P+2, P+3
+     - dequeue: queue_state read, head registered
+   * - P+4
+     - read address 6s computed and registered
+   * - P+5
+     - read request, grant registered
+   * - P+6
+     - bank read address to the macros
+   * - P+7
+     - macro output and row-group multiplexer, registered
+   * - P+8
+     - read crossbar, port_out registered
+   * - P+9
+     - eg_ valid at the partition pins
+
+That is ten cycles to the pins, one under the limit. An assertion in
+``cal_sched`` checks the bound for every position whose engine and read
+requests met no wait.
+
+Model checking
+--------------
+
+Two Murphi models check the slot and queue protocol before the queue
+manager's RTL. ``model/slot_protocol.m`` models the messages between the
+allocator, the writer (port_in), the queue engine, the scheduler and the free
+list, with two ports, two queues and three slots, where two frames meet in one
+queue. A message that a state does not expect is an error. It checks that
+every slot has exactly one owner, frames leave a queue in enqueue order, and
+no state deadlocks. ``model/queue_engine.m`` models one engine cycle by cycle
+with its queue_state and slot_link tables, the link arbiter's waits, the
+scheduler's free rule and the discard of a closed egress. ``make model``
+runs both.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - entry
+   * - fakeregfile_128x64 (two-port)
+     - 64
+     - buffer, 4 banks of 4 row groups x 4 column slices
+     - 64 bits of a sixth
+   * - fakeram7_256x32
+     - 8
+     - conn_table[p], indexed by TPN
+     - valid [31], egress [18:16], queue [15:8], new_tpn [7:0]
+   * - fakeram7_256x32
+     - 8
+     - calendar[e], indexed by position
+     - valid [8], queue [7:0]
+   * - fakeram7_256x32
+     - 8
+     - queue_state[e]
+     - nonempty [26], head [25:17], head_tpn [16:9], tail [8:0]
+   * - fakeram7_256x32
+     - 4
+     - slot_link, 85 entries used in each
+     - next [16:8], next_tpn [7:0]
+
+The fakeram7_256x32 has no write mask, so every write replaces a whole entry.
+The wrappers have their own models, since the kit's fakeregfile model has
+other ports and ORs its writes. The macros have one Liberty view, timed as
+typical with a 10% derate, so every figure that rests on them is an estimate.
+For static IR drop a 128x64 is taken at 2 mW and a 256x32 at 1 mW.
+
+Interfaces between the levels
+-----------------------------
+
+Every fabric signal is registered on both sides of the boundary: ig_ outputs
+and eg_credit, st_ and ev_ outputs leave the partition from flops, and the top
+drives ig_ready, eg_ and cfg_ from flops beside the partition's inner edge.
+A transfer on ig_ happens in a cycle with ig_valid and ig_ready both high, and
+port_in keeps room for a transfer in every cycle in which it drives ig_ready
+high. eg_ has no ready; the credits bound it.
+
+Fabric budgets. Of the 740.7 ps core period, a partition's fabric path gets
+the flop and 40% of the period inside the partition, and the top gets 60%
+for its wire across the channel and into its flop. The partition's
+constraints therefore set an input and output delay of 60% of the period
+(444 ps) on its fabric ports.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - from
+     - insertion
+     - skew
+   * - port_clk
+     - partition pin
+     - at most 380 ps at both rates and in scan
+     - 60 ps
+   * - core_clk inside a partition
+     - partition pin
+     - 200 ps
+     - 40 ps
+   * - core_clk
+     - top port, across both levels
+     - at most 650 ps
+     - 120 ps
+
+The partition's core_clk budget is what is left of the 650 ps after the top's
+trunk from the die edge to the partition pins (about 400 ps across up to
+450 um) and the scan multiplexer. The top balances each partition's core_clk
+pin to arrive the partition's measured insertion earlier than its own
+registers and SRAM clock pins.
+
+Scan
+----
+
+Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), two on
+the port_clk tree and two on the core_clk tree. The top has eight chains of
+its own. At the top, ``scan_in[7:0]`` and ``scan_out[7:0]`` are the top's
+chains and ``scan_in[8+4N+k]`` and ``scan_out[8+4N+k]`` are chain k of
+partition N, so K is 40. Flops are swapped for scan flops after the floorplan
+and stitched by location after the first global placement. No chain crosses
+between trees without a lockup latch, and none ends on a synchronizer's first
+stage. scan_en drives every clock gate's test enable and gets its own buffer
+tree. The scan ports stand in the RTL with the outputs tied low.
+
+Floorplan
+---------
+
+The top is about 3:2. Ports 0 to 3 are stacked north to south along the west
+edge and ports 4 to 7 along the east edge, mirrored (MY), so that port N+4
+faces port N. Each partition is about 2:1 with its line pins on the outer
+edge and its fabric and scan pins on the inner edge. Channels between
+partitions and between a partition and the die edge are at most 12 um. The
+line synthesizer's keep-out (a sixth of the die width by a fifth of its
+height) sits on the south edge, east of center. The sixteen rate-clock pins
+enter beside it and the port clock multiplexers sit next to them. core_clk,
+APB and scan enter on the north edge, where apb_regs sits.
+
+The four banks sit in a row mid-die, directly above the keep-out, each a
+block of sixteen macros in four columns, pin edges toward the channels that
+carry the row-group decode and the read multiplexers. The crossbars and the
+arbiters sit in the band north of the banks, where the sixteen 256-bit buses
+from the partitions meet them. port_in and port_out sit beside each
+partition's inner edge. Connection table, calendar and queue state macros sit
+north of the crossbar band with the scheduler and queue manager logic, and
+the slot links beside the banks.
+
+Partition area is sized for 68% at the final layout: synthesized cell area x
+1.12 for scan x 1.16 for repair and the tree, divided by 0.68. The first
+synthesis sets the figures in the flow. Partitions route on M1 to M6, the
+top on M1 to M7, and M8 and M9 carry only power. The static IR drop limit of
+3% per rail is shared as 0.6% inside a partition and 2.4% at the top, because
+the banks draw 32 mW each in about 7,700 um2.

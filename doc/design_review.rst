@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a concrete failing case, and the specification was changed before the
+RTL was written. A second round of cases against the same plan (rows DR-12
+to DR-16) was worked into the specification in the same way. The last column
+names the test or run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Credits were returned as sixths left staging, although the credit
+       count also covered the crossing buffer. With a depth of 12 and 12
+       credits, staging drains at line rate once the crossing buffer is full
+       and would have to hold 8 or 9 sixths in 6 entries. eg_ has no ready,
+       so sixths are overwritten.
+     - serious
+     - Credits are returned for words that leave the crossing buffer, counted
+       on its synchronized read pointer, and for sixths discarded in a reset.
+       The top holds 12 + depth/2 credits.
+     - bench runs ``workload`` and ``throttle`` with the scoreboard, and the
+       staging overflow assertion in eg_unpack
+   * - DR-2
+     - With one frame of staging, the next frame's last sixth is visible only
+       about two cycles before the frame boundary, while bank read waits over
+       5.5 cycles are common at 65% load. Idles are inserted and the queues
+       grow at full load.
+     - serious
+     - Staging holds two frames (12 sixths) and a frame enters the crossing
+       buffer only when complete, which covers about 20 core cycles of read
+       delay at depth 12.
+     - bench run ``workload``: FIGURE port_cycles_per_frame at most 12.0 and
+       no data-frame idle after warm-up
+   * - DR-3
+     - One stalled or slower egress port takes the whole shared buffer. With
+       ports 0 and 1 sending 100G to egress 2, or egress 3 held in line reset,
+       the 340 slots are gone in 4.5 to 6 us, ig_ready falls everywhere and
+       healthy ports lose frames.
+     - serious
+     - Each egress port may hold at most its slot limit (APB, 42 by default).
+       Frames over the limit are dropped whole at the top, ig_ready never
+       falls for lack of a slot, and frames for an egress port in line reset
+       are discarded.
+     - bench run ``oversub``: the other ports lose nothing
+   * - DR-4
+     - At a crossing depth of 4 the port side meets a full buffer on
+       back-to-back words with no bank stall at all, because the Gray-pointer
+       round trip is 4.3 to 6.6 words at 100G. The stall cover at 12 was
+       overstated as 18 cycles.
+     - moderate
+     - Depths under 7 are not used. The cover is (depth - 6.6) x 1.545 core
+       cycles, and the word-0 drop threshold follows from the round trip.
+     - specification, section Crossing depth; bench run ``workload`` at the
+       chosen depth with all eight ports writing
+   * - DR-5
+     - A core reset alone moved the ingress read pointer from 10 to 0 in one
+       edge while the write pointer stood at 14. The port side saw a wrong
+       fill, overwrote unread words, and stale words with an old sof reached
+       the buffer after release. Egress sent stale words.
+     - serious
+     - Each crossing buffer has one reset from either reset, asserted on both
+       sides at once and released by each side's synchronizer. Ingress drops
+       and egress sends idles meanwhile, credits are restored, and the
+       minimum reset length is 40 ns.
+     - bench runs ``reset_alone`` and ``reset_min`` at both rates, in each
+       cycle offset of a crossing transfer
+   * - DR-6
+     - presetn cleared the rate selects of ports running at 10G. The
+       multiplexers moved to otu4_clk while the framers still sent OTU2
+       words, and ig_frame sampled each word about ten times.
+     - serious
+     - presetn resets the APB interface and the bridge's pclk half only. The
+       traffic configuration is in the core clock domain and is reset by
+       core_rst_n.
+     - bench run ``reset_alone``: presetn alone in mid-traffic at each rate,
+       with an APB access in the first cycle after release
+   * - DR-7
+     - The queue-state read-modify-write had no forwarding. With one frame A
+       in a queue, a dequeue and an enqueue of B overlapping in the two-cycle
+       read either send A again after its slot was freed or lose B and leak
+       its slot. Two enqueues within three cycles overwrite one link.
+     - serious
+     - Each queue engine executes one operation at a time, from its first
+       read to its last write, so no operation reads state that another is
+       about to change, and the scheduler frees a slot only after the engine
+       has finished its dequeue.
+     - Murphi models of the protocol and of the engine; bench run ``queue``
+   * - DR-8
+     - Case analysis that held the selected clock gate's enable at 1 left
+       port_clk unclocked in the static timer, so about 2,090 line-side
+       endpoints at the top went unchecked and unrepaired.
+     - moderate
+     - Case analysis holds the deselected gate's output at 0 and leaves the
+       selected gate's enable free.
+     - sign-off early run at the top in otu4 and otu2: no unclocked register
+       and no unconstrained endpoint
+   * - DR-9
+     - The four banks did not fit between the partition columns of a 480 x
+       320 um die. A bank with its pin channels is 57.4 x 134.4 um, and four in
+       a row need 230 um against a 190 um band.
+     - serious
+     - The banks sit in a row above the keep-out in a band about 250 um wide,
+       with the crossbar band north of them and the control macros further
+       north.
+     - the top's floorplan script and picture; the floorplan check
+   * - DR-10
+     - Partitions were sized at 68% before scan and repair growth. At 33,000
+       cells, scan adds 11 to 13% and repair 8 to 24%, so the final
+       utilization would have been 82 to 94%.
+     - serious
+     - The partition area is the synthesized cell area x 1.12 x 1.16 / 0.68.
+     - the project's utilization check on the final partition layout
+   * - DR-11
+     - An IR-drop split of 1.5% and 1.5% starves the top. A bank draws 32 mW in
+       about 7,700 um2, which scales to about 3.4% of drop at a 50 um feed
+       pitch, while a partition's own drop was about 0.2%.
+     - moderate
+     - The split is 2.4% at the top and 0.6% in a partition, with feed points
+       over the banks at 40 um or less, or wider M8 and M9 straps there.
+     - sign-off IR-drop check at both levels
+   * - DR-12
+     - With whole frames on one bank, eight 100G ports spreading frames evenly
+       keep ending frames on the same bank. If every calendar names ingress
+       0's queue at position 0, ingress 1's at position 1 and so on, eight
+       egress ports need 48 sixths from one read port in 18.55 cycles. The
+       last is 29 cycles late against about 20 of staging cover, and serving
+       the port with the most unused credit keeps the ports in step. Lines
+       send idles and frames are lost with no port oversubscribed.
+     - serious
+     - Each frame is striped over the banks: sixth i of slot s is at address
+       6s + i, bank address mod 4. Eight frames then need at most 16 accesses
+       of a bank in 18.55 cycles.
+     - bench run ``align``
+   * - DR-13
+     - The port clock multiplexer switching from 10G to 100G can leave a
+       short phase. The otu2 gate stays high until otu2_clk falls at 5.98 ns,
+       while the otu4 gate may have opened by 3.4 ns. If otu2_clk falls 50 ps
+       before otu4_clk rises, port_clk has a 50 ps low phase, against the
+       572 ps limit.
+     - serious
+     - A side reports itself stopped only from a flop on the falling edge of
+       its own clock, sampled after its gate has closed, and the other side
+       enables only after synchronizing that status.
+     - the multiplexer's phase assertion in every bench run; bench run
+       ``rate_switch`` over a spread of clock phases
+   * - DR-14
+     - Slot limits did not protect single banks. With two port pairs each on
+       one bank overloading four 10G egress ports, banks 0 and 1 fill, and
+       frames for lightly loaded ports are dropped at banks 2 and 3 with over
+       150 slots free.
+     - serious
+     - Striping (DR-12) makes every slot use all four banks, so no bank can
+       fill alone, and the three-writer rule is gone.
+     - bench run ``oversub`` with four slow egress ports at their limits
+   * - DR-15
+     - A line reset of minimum length (51 core cycles) cannot discard the
+       frames queued for its egress port while it is held. queue_state[N] is
+       single-port and each dequeue needs a read and a write, so at most 25
+       frames go, and finding them can take 256 reads. At least 17 old frames
+       are sent after the reset.
+     - serious
+     - After release the egress port stays closed, dropping new frames and
+       sending idles, until a sweep of all 256 queues has freed every frame
+       queued for it.
+     - bench run ``reset_alone`` with 42 frames queued and a reset of minimum
+       length
+   * - DR-16
+     - Asynchronous clock groups take every crossing-buffer data path out of
+       timing. An ingress word and its write pointer change on one port_clk
+       edge, and ig_pack can capture the word 1,481 ps later. A bit that takes
+       1.6 ns at SS is read old, and the header CRC does not cover the
+       payload, so the frame is forwarded as good.
+     - serious
+     - No clock groups. Every crossing has a set_max_delay of the smaller of
+       the two periods, without clock latency, and no hold check.
+     - sign-off timing and crossings checks

@@ -256,47 +256,78 @@ The partition has a port side on ``port_clk`` and a core side on
 ``core_clk``, joined by two crossing buffers.
 
 Ingress port side: ``ig_frame``
-   Registers rx words. Delineates a frame on rx_sof and counts words 0 to 11;
-   a word without a frame in progress is discarded, and a new rx_sof inside a
-   frame ends the old frame as a truncated frame. Checks the header CRC and
-   the type in word 0, and discards an idle OSU without counting it. Drops a
-   frame with a failed CRC (event ``ev_crc_error``). Drops a whole frame at
-   word 0 (event ``ev_full_drop``) when the port is disabled or fewer than
-   ``CROSSING_DEPTH - 7`` free words are seen. If the buffer is full at a later
-   word, or the frame is truncated, the rest of the frame is discarded and an
-   abort entry is written as soon as there is room, before any later frame.
+   Registers rx words. Delineates a frame on rx_sof and counts words 0 to 11.
+   Valid words outside a frame, and rx_sof without rx_valid, are ignored. At
+   word 0 the checks are taken in this order: a failed header CRC drops the
+   frame (event ``ev_crc_error``); else a type other than 1 drops it without
+   an event; else a disabled port, a crossing buffer in reset or fewer than
+   ``CROSSING_DEPTH - 7`` free words seen drop it whole (event
+   ``ev_full_drop``); else it is accepted. A word that finds the buffer full
+   later in the frame is discarded with the rest of the frame. A new rx_sof
+   inside a frame that is being written cuts that frame. A cut frame owes an
+   abort, which rides on the next accepted frame's word-0 entry (abort and sof
+   both set) or is written alone as soon as there is room. The header CRC is
+   computed by a balanced parity tree for each CRC bit (``header_crc_tree``).
 
 Ingress core side: ``ig_pack``
    Reads one word per core cycle from the ingress crossing buffer, pairs words
    into sixths, and drives the ig_ interface. ig_tpn is taken from word 0 and
-   is valid with ig_sof. An abort entry becomes a transfer with ig_abort and no
-   data. If the crossing buffer enters reset while a frame is partly sent,
-   ig_pack ends the frame with ig_abort.
+   is valid with ig_sof. ig_ready is read through a flop, so a sixth is offered
+   for one cycle and offered again if it was not taken, and ig_valid is high at
+   most every other cycle. An abort entry becomes a transfer with ig_abort and
+   no data, after the frame's first sixth. ig_sof and ig_abort are never high
+   together. If the crossing buffer enters reset while a frame is partly sent,
+   ig_pack ends the frame with ig_abort. A frame lost to a buffer reset before
+   its first sixth was sent is not seen by the top.
 
 Egress core side: ``eg_unpack``
-   Takes every eg_ transfer into a staging buffer of 12 entries. A data frame
-   takes six entries, an idle request one. The TPN from eg_tpn replaces
-   header bits [119:112] of word 0. A frame moves into the egress crossing
-   buffer, one word per core cycle, only once all six of its sixths are in
-   staging; an idle request becomes twelve idle words. One eg_credit is
-   returned for every two words that leave the crossing buffer, counted on the
-   synchronized read pointer, and one for every sixth discarded during a line
-   reset (an idle request that is discarded returns six). An assertion fails
-   if a transfer arrives while staging is full.
+   Takes every eg_ transfer into a staging buffer of 12 entries, each with its
+   own clock gate. A data frame takes six entries, an idle request one. The
+   TPN from eg_tpn replaces header bits [119:112] of word 0 as the sixth is
+   written into staging. A frame moves into the egress crossing buffer, one
+   word per core cycle, once all six of its sixths are in staging; an idle
+   request becomes twelve idle words. eg_unpack keeps two counts: credits held
+   (sixths in staging, in transfer or in the crossing buffer) and credits owed.
+   One credit is owed for every two words seen read on the synchronized read
+   pointer. A buffer reset makes every held credit owed at once, and a sixth
+   discarded in reset owes one (an idle request six). Data sixths whose frame
+   start was discarded are discarded up to the next eg_sof or idle request.
+   eg_credit pulses once a cycle while credits are owed. An assertion fails if
+   a transfer arrives while staging is full.
 
 Egress port side: ``eg_frame``
    At each frame boundary with tx_ready high, starts the frame at the head of
-   the crossing buffer if its word 0 is there, else builds an idle OSU itself
-   (event ``ev_underrun``). Recomputes the header CRC of word 0 and sends
-   twelve words, one in each cycle with tx_ready high. tx_valid is high in
-   every cycle outside line reset. tx_sof marks word 0.
+   the crossing buffer if its word 0 is at the head and at least four words are
+   visible, else builds an idle OSU itself (event ``ev_underrun``). The four
+   words are needed because word 0's pointer can cross up to two port cycles
+   before word 1's, and the line must never run dry inside a frame. The check
+   costs about three core cycles of the stall cover. eg_frame recomputes the
+   header CRC of word 0 and sends twelve words, one in each cycle with
+   tx_ready high. If the buffer runs dry or enters reset inside a frame, the
+   rest of the frame is sent as zero words. Words at the head without sof are
+   discarded. tx_valid is high in every cycle outside line reset. tx_sof marks
+   word 0.
 
 Crossing buffers: ``cdc_fifo``
    One for each direction, ``CROSSING_DEPTH`` words of 128 bits plus sideband
-   (ingress: sof and abort; egress: sof). Gray pointers cross through two-flop
-   synchronizers. Each storage word is written through its own clock gate.
-   The reader takes a word by a multiplexer on its read pointer from storage
-   that the writer's clock wrote.
+   (ingress: sof and abort; egress: sof). The pointers run over 2 x
+   CROSSING_DEPTH values, offset so that their Gray code changes one bit at
+   the wrap for every depth from 7 to 13, and cross through two-flop
+   synchronizers. Full is an equality test against a precomputed code, and the
+   word-0 room test is looked up directly from the synchronized code, so no
+   subtraction follows a synchronizer. Each storage word is written through
+   its own clock gate. The reader takes a word through a one-hot AND-OR
+   multiplexer on its read pointer, from storage that the writer's clock
+   wrote, into its output register.
+
+Events and status
+   ev_crc_error and ev_full_drop can occur in every port cycle, so they cross
+   as a 3-bit Gray count and each cycle in which an ev_ output is high is one
+   event. ev_underrun crosses by a toggle. cfg_enable is registered and
+   synchronized into port_clk; disabling drops frames at word 0 and never cuts
+   one in progress. st_line_reset is the line reset synchronized into core_clk.
+   It rises about two core cycles after line_rst_n falls and falls about four
+   after release. Event counting stops while a crossing buffer is in reset.
 
 Crossing depth
 ~~~~~~~~~~~~~~
@@ -324,7 +355,8 @@ come back only as words leave the crossing buffer, staging can never overflow.
 A frame enters the crossing buffer only when complete, so the rest of a frame
 always follows word 0 faster than the line drains it, and eg_frame never runs
 dry inside a frame. With a whole next frame required in staging, a bank read
-may run about 20 core cycles late at depth 12 before the line sees an idle OSU.
+may run about 17 core cycles late at depth 12 before the line sees an idle OSU
+(about 20, less the three that eg_frame's four-word start rule takes).
 
 Top ``osux_top``
 ----------------

@@ -451,12 +451,28 @@ buffer, never for lack of a slot.
 Write arbitration
 ~~~~~~~~~~~~~~~~~
 
-Each port_in presents at most one write request, for bank a mod 4. Each bank
-grants one request per cycle, round robin, and the grant is registered. In the
-cycle that its grant is high, port_in's head sixth and address are selected by
-the write crossbar and registered at the bank, and port_in withdraws the
-request. A port therefore writes at most one sixth every two cycles; it needs
-one every 3.09 cycles at 100G.
+Each port_in presents at most one write request, for bank a mod 4, and holds
+it until it is granted. Each bank grants one request per cycle, round robin,
+and the grant is registered. In the cycle that its grant is high, port_in's
+head sixth and address are selected by the write crossbar and registered at
+the bank, and the arbiter ignores that port's request, which still shows the
+sixth just taken. A port can therefore write in consecutive grant cycles
+after a collision, and needs one write every 3.09 cycles at 100G. Withdrawing
+the request in the grant cycle instead would cost two cycles for every bank
+collision, and in unit runs at 8 x 100G the ports then fell 150 to 300 cycles
+behind the line. With the arbiter masking, the worst lag was 6.5 cycles,
+inside the partition's stall cover.
+
+Read arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank's read port is granted each cycle to the requesting egress port with
+the most unused credit. The ranking is a registered matrix of all 28 pairwise
+comparisons of the urgencies, so it uses the urgencies of the previous cycle,
+which keeps the choice inside one cycle at the slow corner. Among tied ports a
+round-robin pointer decides, and only a win out of a tie moves it, so that one
+more urgent port does not starve the tied ones. As on the write side, an
+egress port's request is ignored in its own grant cycle.
 
 Enqueue
 ~~~~~~~

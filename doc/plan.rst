@@ -588,16 +588,62 @@ requests met no wait.
 Model checking
 --------------
 
-Two Murphi models check the slot and queue protocol before the queue
-manager's RTL. ``model/slot_protocol.m`` models the messages between the
-allocator, the writer (port_in), the queue engine, the scheduler and the free
-list, with two ports, two queues and three slots, where two frames meet in one
-queue. A message that a state does not expect is an error. It checks that
-every slot has exactly one owner, frames leave a queue in enqueue order, and
-no state deadlocks. ``model/queue_engine.m`` models one engine cycle by cycle
-with its queue_state and slot_link tables, the link arbiter's waits, the
-scheduler's free rule and the discard of a closed egress. ``make model``
-runs both.
+Two Murphi models checked the slot and queue protocol before the queue
+manager's RTL was written. ``make model`` runs both, and also runs eleven
+deliberately broken variants, each of which must be caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - checks
+   * - slot_protocol.m
+     - 2 ports, 2 queues, 3 slots, slot limit 3
+     - 256,488
+     - the messages between allocator, writer, queue engine, scheduler and
+       free list; a message that a state does not expect is an error
+   * - queue_engine.m
+     - 2 ports, 2 queues, 4 slots, 2 TPNs and one competing engine
+     - 438,838
+     - one engine cycle by cycle with its queue_state and slot_link tables and
+       nondeterministic link-arbiter waits
+
+Both check in every state that each slot has exactly one owner (the free
+list, a writer, a request in flight, one queue position, the scheduler or an
+engine), that frames leave a queue in enqueue order, that the sweep frees
+only frames queued when the line reset began, that no state deadlocks, and
+that every state can drain to all slots free with the egress open. The engine
+model also checks that each value read from the tables is the one last
+written. Slots are a symmetric type, which keeps the engine model at four
+slots within five minutes.
+
+The models settled these rules:
+
+- A slot is freed only after its link has been read. This binds the
+  scheduler (it frees after the engine's done, not at its last read grant)
+  and the sweep (it reads the head's link before freeing the head).
+- The sweep is one operation per queue. While the egress is closed, the
+  engine takes dequeues first, then port requests (which are then discards),
+  then the next queue's sweep step, so a port waits for at most one queue.
+- An enqueue accepted before the close completes, and the sweep frees it. A
+  frame whose enqueue arrives after the reopen is queued normally.
+- A closed egress takes no new calendar position. A dequeue already waiting
+  at the close is served and freed by the normal rule.
+- A second line reset during a sweep keeps the egress closed, and each
+  release starts the sweep again at queue 0.
+- The allocator also refuses a request when no slot is free, which only
+  slot limits adding up to more than 340 can cause (counted in LIMIT_DROPS).
+- The engine signals done after every dequeue, an empty one included, and
+  answers a scheduler's next dequeue only after that done.
+
+The models leave out core reset and queue initialization, fairness and
+latency bounds of the arbiters (waits are unbounded), the frame counts against
+the slot limits of other egress ports, the mapping of slots to link macros,
+the calendar and the credits. No counterexample was found on the correct
+models. The bench's queue run holds the directed cases that the broken
+variants would fail.
 
 Memories
 --------

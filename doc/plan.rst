@@ -517,8 +517,9 @@ operations are:
      - free the slot
    * - sweep
      - after a line reset of port e
-     - for each of the 256 queues: read the entry; while nonempty free the
-       head and follow its link to the tail; write the entry empty
+     - one operation per queue, for each of the 256 queues: read the entry;
+       while nonempty read the head's link, then free the head, up to the
+       tail; write the entry empty
    * - initialize
      - after core reset
      - write all 256 entries empty

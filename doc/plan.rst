@@ -342,20 +342,22 @@ all, and depths under 7 are not used. The stall cover of the core side is
 threshold follows from the same round trip: up to 7 words of seen fill are the
 round trip itself, so a frame is dropped only when the free words seen at word
 0 are fewer than CROSSING_DEPTH - 7. The depth is the parameter
-``CROSSING_DEPTH`` in ``osux_pkg``, planned at 12 and chosen at the first
-synthesis within 7 to 13.
+``CROSSING_DEPTH`` in ``osux_pkg``. It was planned at 12 and set to 13 at the
+first synthesis, the depth within 7 to 13 that comes nearest the planned
+partition size (see Size). At 13 the stall cover is 9.9 core cycles and a
+frame is dropped at word 0 when fewer than 6 free words are seen.
 
 Egress credits and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top holds ``12 + CROSSING_DEPTH / 2`` credits per port (18 at a depth of
-12), one credit per sixth, and takes six for every frame, data or idle. The
+13), one credit per sixth, and takes six for every frame, data or idle. The
 credits cover the 12 staging entries and the crossing buffer. Because credits
 come back only as words leave the crossing buffer, staging can never overflow.
 A frame enters the crossing buffer only when complete, so the rest of a frame
 always follows word 0 faster than the line drains it, and eg_frame never runs
 dry inside a frame. With a whole next frame required in staging, a bank read
-may run about 17 core cycles late at depth 12 before the line sees an idle OSU
+may run about 17 core cycles late at depth 13 before the line sees an idle OSU
 (about 20, less the three that eg_frame's four-word start rule takes).
 
 Top ``osux_top``
@@ -740,6 +742,49 @@ and stitched by location after the first global placement. No chain crosses
 between trees without a lockup latch, and none ends on a synchronizer's first
 stage. scan_en drives every clock gate's test enable and gets its own buffer
 tree. The scan ports stand in the RTL with the outputs tied low.
+
+Size
+----
+
+The plan estimated about 33,000 cells for a partition, half of them in its
+crossing buffers, and about 38,000 for the top's own logic. The first
+synthesis at the slow corner gave far fewer for the partition and more for
+the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - crossing depth
+     - cells
+     - cell area (um2)
+   * - osux_port
+     - 7
+     - 12,216
+     - 2,525
+   * - osux_port
+     - 12
+     - 14,126
+     - 3,003
+   * - osux_port
+     - 13
+     - 14,872
+     - 3,126
+   * - osux_top (own cells, macros aside)
+     - 12
+     - 87,470
+     - 13,004
+
+The partition is about 45% of its estimate. Its crossing buffers are 43% of
+its cells, close to the planned half, but each buffer is 13 words of 130 flops
+with a one-hot read multiplexer, about 3,200 cells, where the estimate
+assumed about 8,000. The staging buffer is 5,500 cells. No function was left
+out and none was added, so the planned partition size is corrected to about
+15,000 cells. The top is 2.3 times its estimate, mostly because each port_in
+holds four 256-bit sixths (4,800 cells each, 38,000 in all) and the two
+crossbars take about 6,900 cells each. The locked cell ceilings (66,000 and
+76,000) are set on twice the old estimates; the top's synthesized netlist
+stays within the 1.5 times that sign-off allows.
 
 Floorplan
 ---------

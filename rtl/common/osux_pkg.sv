@@ -2,7 +2,7 @@ package osux_pkg;
 
   // sizes
   localparam int NUM_PORTS = 8;
-  localparam int CROSSING_DEPTH = 12;
+  localparam int CROSSING_DEPTH = 13;
   localparam int CREDITS = 12 + CROSSING_DEPTH / 2;
   localparam int WORD_FREE_MIN = CROSSING_DEPTH - 7;
   localparam int NUM_SLOTS = 340;

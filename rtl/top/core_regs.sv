@@ -1,0 +1,257 @@
+module core_regs
+  import osux_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       acc_start,
+  input  logic                       acc_write,
+  input  logic [15:2]                acc_addr,
+  input  logic [31:0]                acc_wdata,
+  input  logic [3:0]                 acc_strb,
+  output logic                       acc_done,
+  output logic [31:0]                acc_rdata,
+  output logic                       acc_err,
+
+  output logic [NUM_PORTS-1:0]       port_enable,
+  output logic [NUM_PORTS-1:0]       rate_sel,
+  output logic [NUM_PORTS-1:0][8:0]  slot_limit,
+  output logic [NUM_PORTS-1:0][7:0]  cal_last,
+
+  input  logic [NUM_PORTS-1:0]       line_reset,
+  input  logic [NUM_PORTS-1:0]       egress_open,
+  input  logic [NUM_PORTS-1:0]       otu2_running,
+  input  logic [NUM_PORTS-1:0][8:0]  frame_count,
+
+  input  logic [NUM_PORTS-1:0]       ev_rx_frame,
+  input  logic [NUM_PORTS-1:0]       ev_crc_error,
+  input  logic [NUM_PORTS-1:0]       ev_full_drop,
+  input  logic [NUM_PORTS-1:0]       ev_lookup_miss,
+  input  logic [NUM_PORTS-1:0]       ev_limit_drop,
+  input  logic [NUM_PORTS-1:0]       ev_abort,
+  input  logic [NUM_PORTS-1:0]       ev_tx_frame,
+  input  logic [NUM_PORTS-1:0]       ev_tx_idle,
+  input  logic [NUM_PORTS-1:0]       ev_underrun,
+
+  output logic [NUM_PORTS-1:0]       conn_start,
+  output logic [NUM_PORTS-1:0]       cal_start,
+  output logic                       tbl_write,
+  output logic [7:0]                 tbl_index,
+  output logic [31:0]                tbl_wdata,
+  input  logic [NUM_PORTS-1:0]       conn_ack,
+  input  logic [NUM_PORTS-1:0][31:0] conn_rdata,
+  input  logic [NUM_PORTS-1:0]       cal_ack,
+  input  logic [NUM_PORTS-1:0][31:0] cal_rdata
+);
+
+  localparam int NUM_COUNTERS = 9;
+  localparam int RATE_HOLD = 96;
+
+  // word offsets in a port's block
+  localparam logic [3:0] W_PORT_CTRL = 4'h0;
+  localparam logic [3:0] W_SLOT_LIMIT = 4'h1;
+  localparam logic [3:0] W_CAL_LAST = 4'h2;
+  localparam logic [3:0] W_PORT_STATUS = 4'h3;
+  localparam logic [3:0] W_FIRST_COUNTER = 4'h4;
+  localparam logic [3:0] W_QUEUED = 4'hD;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    READ,
+    TABLE
+  } state_t;
+
+  state_t                       state;
+  logic [2:0]                   unit;
+  logic [3:0]                   word;
+  logic                         is_port;
+  logic                         is_conn;
+  logic                         is_cal;
+  logic                         port_write_ok;
+  logic                         port_read_ok;
+  logic                         table_ok;
+  logic                         conn_table;
+
+  logic [NUM_PORTS-1:0]         ctrl_enable;
+  logic [NUM_PORTS-1:0]         ctrl_rate;
+  logic [NUM_PORTS-1:0][6:0]    rate_hold;
+  logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0]       events;
+  logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0][31:0] counter;
+  logic [31:0]                  read_value;
+  logic                         table_ack;
+  logic [31:0]                  table_rdata;
+
+  // decode
+  assign unit = acc_addr[12:10];
+  assign is_port = (acc_addr[15:10] == 6'd0) & (acc_addr[9] ^ acc_addr[8]);
+  assign is_conn = acc_addr[15:13] == 3'b010;
+  assign is_cal = acc_addr[15:13] == 3'b011;
+  assign word = acc_addr[5:2];
+  assign port_write_ok = is_port & (word <= W_CAL_LAST);
+  assign port_read_ok = is_port & (word <= W_QUEUED);
+  assign table_ok = (is_conn | is_cal) & (~acc_write | (acc_strb == 4'hF));
+
+  assign tbl_write = acc_write;
+  assign tbl_index = acc_addr[9:2];
+  assign tbl_wdata = acc_wdata;
+
+  // access sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      acc_done <= 1'b0;
+      conn_start <= '0;
+      cal_start <= '0;
+    end else begin
+      acc_done <= 1'b0;
+      conn_start <= '0;
+      cal_start <= '0;
+      case (state)
+        IDLE: begin
+          if (acc_start) begin
+            if (table_ok) begin
+              conn_start[unit] <= is_conn;
+              cal_start[unit] <= is_cal;
+              state <= TABLE;
+            end else if (port_read_ok & ~acc_write) begin
+              state <= READ;
+            end else begin
+              acc_done <= 1'b1;
+            end
+          end
+        end
+        READ: begin
+          acc_done <= 1'b1;
+          state <= IDLE;
+        end
+        default: begin
+          if (table_ack) begin
+            acc_done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) & acc_start) begin
+      conn_table <= is_conn;
+      acc_err <= ~(table_ok | port_read_ok & ~acc_write | port_write_ok & acc_write);
+    end
+  end
+
+  assign table_ack = conn_table ? conn_ack[unit] : cal_ack[unit];
+  assign table_rdata = conn_table ? conn_rdata[unit] : cal_rdata[unit];
+
+  always_ff @(posedge clk) begin
+    if (state == READ) begin
+      acc_rdata <= read_value;
+    end else if ((state == TABLE) & table_ack) begin
+      acc_rdata <= table_rdata;
+    end else if ((state == IDLE) & acc_start) begin
+      acc_rdata <= 32'd0;
+    end
+  end
+
+  // traffic configuration
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_enable <= '0;
+      ctrl_rate <= '0;
+      for (int n = 0; n < NUM_PORTS; n++) begin
+        slot_limit[n] <= 9'(SLOT_LIMIT_RESET);
+        cal_last[n] <= 8'hFF;
+      end
+    end else if ((state == IDLE) & acc_start & acc_write & port_write_ok) begin
+      case (word)
+        W_PORT_CTRL: begin
+          if (acc_strb[0]) begin
+            ctrl_enable[{acc_addr[9], acc_addr[7:6]}] <= acc_wdata[0];
+            ctrl_rate[{acc_addr[9], acc_addr[7:6]}] <= acc_wdata[1];
+          end
+        end
+        W_SLOT_LIMIT: begin
+          if (acc_strb[0]) begin
+            slot_limit[{acc_addr[9], acc_addr[7:6]}][7:0] <= acc_wdata[7:0];
+          end
+          if (acc_strb[1]) begin
+            slot_limit[{acc_addr[9], acc_addr[7:6]}][8] <= acc_wdata[8];
+          end
+        end
+        default: begin
+          if (acc_strb[0]) begin
+            cal_last[{acc_addr[9], acc_addr[7:6]}] <= acc_wdata[7:0];
+          end
+        end
+      endcase
+    end
+  end
+
+  assign port_enable = ctrl_enable;
+
+  // The rate select reaches a port clock multiplexer at most once every
+  // RATE_HOLD cycles (71 ns). A change back within the multiplexer's own
+  // handover, about 46 ns at 10G, could enable both clock gates.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate_sel <= '0;
+      rate_hold <= '0;
+    end else begin
+      for (int n = 0; n < NUM_PORTS; n++) begin
+        if (rate_hold[n] != 7'd0) begin
+          rate_hold[n] <= rate_hold[n] - 7'd1;
+        end else if (rate_sel[n] != ctrl_rate[n]) begin
+          rate_sel[n] <= ctrl_rate[n];
+          rate_hold[n] <= 7'(RATE_HOLD - 1);
+        end
+      end
+    end
+  end
+
+  // counters
+  always_comb begin
+    for (int n = 0; n < NUM_PORTS; n++) begin
+      events[n] = {ev_underrun[n], ev_tx_idle[n], ev_tx_frame[n], ev_abort[n],
+                   ev_limit_drop[n], ev_lookup_miss[n], ev_full_drop[n],
+                   ev_crc_error[n], ev_rx_frame[n]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter <= '0;
+    end else begin
+      for (int n = 0; n < NUM_PORTS; n++) begin
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+          counter[n][c] <= counter[n][c] + 32'(events[n][c]);
+        end
+      end
+    end
+  end
+
+  // read data
+  always_comb begin
+    logic [2:0] n;
+    n = {acc_addr[9], acc_addr[7:6]};
+    read_value = 32'd0;
+    for (int c = 0; c < NUM_COUNTERS; c++) begin
+      if (word == W_FIRST_COUNTER + 4'(c)) begin
+        read_value = counter[n][c];
+      end
+    end
+    case (word)
+      W_PORT_CTRL: read_value = {30'd0, ctrl_rate[n], ctrl_enable[n]};
+      W_SLOT_LIMIT: read_value = {23'd0, slot_limit[n]};
+      W_CAL_LAST: read_value = {24'd0, cal_last[n]};
+      W_PORT_STATUS: read_value = {29'd0, otu2_running[n], egress_open[n], line_reset[n]};
+      W_QUEUED: read_value = {23'd0, frame_count[n]};
+      default: begin
+      end
+    endcase
+  end
+
+  one_access: assert property (@(posedge clk) disable iff (!rst_n)
+    acc_start |-> state == IDLE);
+
+endmodule

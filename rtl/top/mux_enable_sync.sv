@@ -1,0 +1,22 @@
+module mux_enable_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  // Unlike sync_2ff, this pair resets asynchronously. A core reset then
+  // closes the clock gate without waiting for an edge of the rate clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      stage1 <= d;
+      q <= stage1;
+    end
+  end
+
+endmodule

@@ -1,14 +1,33 @@
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PNR_TOOL ?= laypnr
-PNR_THREADS ?= 6
+PNR_THREADS ?= 8
 PNR_BUILD ?= build/pnr
 PNR_SYNTH ?= build/synth
 PNR_SDC_DIR ?= constraints
 PNR_MODES ?= otu4 otu2 scan
 PNR_IMAGES ?= doc
+PNR_KLAYOUT ?= klayout
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
+PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# stage and script, in flow order; each stage starts from the database of the one before
+PNR_STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_global_place:global_place \
+  5_scan_chains:scan_chains 6_detail_place:detail_place 7_clock_tree:clock_tree \
+  8_global_route:global_route 9_detail_route:detail_route final:final
+
+# corners timed at each stage, one session each; placement is timed at SS alone
+PNR_CORNERS_6_detail_place := ss
+PNR_CORNERS_7_clock_tree := ss ff
+PNR_CORNERS_8_global_route := ss ff
+PNR_CORNERS_final := ss tt ff
+PNR_TIMED_STAGES := 6_detail_place 7_clock_tree 8_global_route final
+
+PNR_CELL_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+PNR_CELL_GDS := $(foreach tag,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PNR_PORT_VIEWS := $(PNR_BUILD)/osux_port/views/osux_port.lef $(foreach corner,ss tt ff,$(PNR_BUILD)/osux_port/views/osux_port_$(corner).lib)
+PNR_SRAM_LEFS := $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef $(PNR_PLATFORM)/lef/fakeram7_256x32.lef
 
 # $(1) level, $(2) log name, $(3) script, $(4) more environment
 define pnr_run
@@ -23,39 +42,53 @@ define pnr_run
 	  grep -h '^\[flow\]' $(PNR_BUILD)/$(1)/logs/$(2).log | grep -v 'loaded\|saved' || true
 endef
 
-define pnr_level
-$(PNR_BUILD)/$(1)/1_floorplan.odb: flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl flow/common/setup.tcl flow/common/macros.tcl $(wildcard $(PNR_SYNTH)/$(1)/*.v) $(2)
-	$$(call pnr_run,$(1),1_floorplan,floorplan)
+# $(1) level, $(2) stage:script, $(3) the stage before, $(4) more inputs
+define pnr_stage
+$(PNR_BUILD)/$(1)/$(word 1,$(subst :, ,$(2))).odb: $(if $(3),$(PNR_BUILD)/$(1)/$(3).odb) flow/$(1)/$(word 2,$(subst :, ,$(2))).tcl \
+  flow/$(1)/settings.tcl $(wildcard flow/common/*.tcl) $(4)
+	$$(call pnr_run,$(1),$(word 1,$(subst :, ,$(2))),$(word 2,$(subst :, ,$(2))))
+endef
 
-$(PNR_BUILD)/$(1)/2_scan_swap.odb: $(PNR_BUILD)/$(1)/1_floorplan.odb flow/$(1)/scan_swap.tcl flow/common/scan.tcl
-	$$(call pnr_run,$(1),2_scan_swap,scan_swap)
+# $(1) level, $(2) stage, $(3) mode, $(4) corner
+define pnr_timing
+$(PNR_BUILD)/$(1)/reports/timing_$(2)_$(3)_$(4).tsv: $(PNR_BUILD)/$(1)/$(2).odb flow/$(1)/timing.tcl flow/common/timing.tcl flow/common/clock.tcl
+	$$(call pnr_run,$(1),timing_$(2)_$(3)_$(4),timing,PNR_STAGE=$(2) PNR_MODE=$(3) PNR_CORNER=$(4))
 
-$(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/2_scan_swap.odb flow/$(1)/pdn.tcl
-	$$(call pnr_run,$(1),3_pdn,pdn)
+pnr-timing-$(1): $(PNR_BUILD)/$(1)/reports/timing_$(2)_$(3)_$(4).tsv
+endef
 
-$(PNR_BUILD)/$(1)/4_global_place.odb: $(PNR_BUILD)/$(1)/3_pdn.odb flow/$(1)/global_place.tcl
-	$$(call pnr_run,$(1),4_global_place,global_place)
-
-$(PNR_BUILD)/$(1)/5_scan_chains.odb: $(PNR_BUILD)/$(1)/4_global_place.odb flow/$(1)/scan_chains.tcl flow/common/scan.tcl
-	$$(call pnr_run,$(1),5_scan_chains,scan_chains)
-
-$(PNR_BUILD)/$(1)/6_detail_place.odb: $(PNR_BUILD)/$(1)/5_scan_chains.odb flow/$(1)/detail_place.tcl
-	$$(call pnr_run,$(1),6_detail_place,detail_place)
-
-$(PNR_BUILD)/$(1)/reports/timing_%.tsv: $(PNR_BUILD)/$(1)/6_detail_place.odb flow/$(1)/timing.tcl flow/common/timing.tcl
-	$$(call pnr_run,$(1),timing_$$*,timing,PNR_MODE=$$*)
-
-pnr-$(1): $(foreach mode,$(PNR_MODES),$(PNR_BUILD)/$(1)/reports/timing_$(mode).tsv) $(PNR_IMAGES)/$(1)_placed.png
-	@cat $$(filter %.tsv,$$^) | awk -F'\t' 'NR == 1 || $$$$1 != "level"' | column -t -s "$$$$(printf '\t')"
-	@cat $(PNR_BUILD)/$(1)/logs/*.time | sort > $(PNR_BUILD)/$(1)/reports/runtime.tsv
-	@column -t $(PNR_BUILD)/$(1)/reports/runtime.tsv
-
-# cells vanish below a few pixels, so the picture is drawn fine and scaled down
-$(PNR_IMAGES)/$(1)_placed.png: $(PNR_BUILD)/$(1)/6_detail_place.odb flow/common/image.tcl
-	@cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_BUILD)/$(1)/6_detail_place.def \
-	  IMAGE_LEFS="$(3)" IMAGE_FILE=$(PNR_BUILD)/$(1)/reports/placed.png IMAGE_RESOLUTION=$(4) \
+# $(1) level, $(2) DEF, $(3) picture, $(4) LEFs, $(5) resolution, $(6) size, $(7) 1 to draw the wires
+define pnr_image
+$(3): $(2) flow/common/image.tcl
+	@cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(2) IMAGE_WIRES=$(7) \
+	  IMAGE_LEFS="$(4)" IMAGE_FILE=$(PNR_BUILD)/$(1)/reports/$$(notdir $$@) IMAGE_RESOLUTION=$(5) \
 	  openroad -no_splash -exit flow/common/image.tcl > $(PNR_BUILD)/$(1)/logs/image.log 2>&1 || { tail $(PNR_BUILD)/$(1)/logs/image.log; exit 1; }
-	@cd $(PNR_ROOT) && magick $(PNR_BUILD)/$(1)/reports/placed.png -resize $(5) -colors 64 -strip PNG8:$$@
+	@cd $(PNR_ROOT) && magick $(PNR_BUILD)/$(1)/reports/$$(notdir $$@) -resize $(6) -colors 64 -strip PNG8:$$@
+endef
+
+# $(1) level, $(2) macro LEFs, $(3) block GDS, $(4) cells allowed without layout
+define pnr_gds
+$(PNR_BUILD)/$(1)/final.gds: $(PNR_BUILD)/$(1)/final.odb flow/common/merge_gds.py $(3)
+	cd $(PNR_ROOT) && $(PNR_KLAYOUT) -zz -rd design=$(1) -rd def_file=$(PNR_BUILD)/$(1)/final.def -rd out_file=$$@ \
+	  -rd tech_file=$(PNR_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(PNR_CELL_LEFS) $(2)" -rd cell_gds="$(PNR_CELL_GDS)" \
+	  -rd block_gds="$(3)" -rd allow_empty="$(4)" -r flow/common/merge_gds.py > $(PNR_BUILD)/$(1)/logs/gds.log 2>&1 || { tail $(PNR_BUILD)/$(1)/logs/gds.log; exit 1; }
+	@grep '^merge_gds' $(PNR_BUILD)/$(1)/logs/gds.log
+endef
+
+# $(1) level, $(2) inputs of the floorplan, $(3) macro LEFs, $(4) block GDS, $(5) empty cells, $(6) resolution, $(7) size
+define pnr_level
+$(call pnr_stage,$(1),$(word 1,$(PNR_STAGES)),,$(wildcard $(PNR_SYNTH)/$(1)/*.v) $(2))
+$(foreach index,2 3 4 5 6 7 8 9 10,$(eval $(call pnr_stage,$(1),$(word $(index),$(PNR_STAGES)),$(word 1,$(subst :, ,$(word $(shell expr $(index) - 1),$(PNR_STAGES)))))))
+$(foreach stage,$(PNR_TIMED_STAGES),$(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_CORNERS_$(stage)),$(eval $(call pnr_timing,$(1),$(stage),$(mode),$(corner))))))
+$(call pnr_gds,$(1),$(3),$(4),$(5))
+$(call pnr_image,$(1),$(PNR_BUILD)/$(1)/6_detail_place.def,$(PNR_IMAGES)/$(1)_placed.png,$(3),$(6),$(7),0)
+$(call pnr_image,$(1),$(PNR_BUILD)/$(1)/final.def,$(PNR_IMAGES)/$(1)_routed.png,$(3),$(6),$(7),1)
+
+pnr-place-$(1): $(foreach mode,$(PNR_MODES),$(PNR_BUILD)/$(1)/reports/timing_6_detail_place_$(mode)_ss.tsv) $(PNR_IMAGES)/$(1)_placed.png
+	@cd $(PNR_ROOT) && python3 scripts/pnr_summary.py $(PNR_BUILD)/$(1)
+
+pnr-$(1): pnr-timing-$(1) $(PNR_BUILD)/$(1)/final.gds $(PNR_IMAGES)/$(1)_placed.png $(PNR_IMAGES)/$(1)_routed.png
+	@cd $(PNR_ROOT) && python3 scripts/pnr_summary.py $(PNR_BUILD)/$(1)
 
 pnr-check-$(1):
 	cd $(PNR_ROOT) && CHECK_LEVEL=$(1) CHECK_DEF=$(PNR_BUILD)/$(1)/6_detail_place.def CHECK_LEFS="$(3)" \
@@ -64,21 +97,21 @@ pnr-check-$(1):
 pnr-early-$(1):
 	cd $(PNR_ROOT) && signoff run -j $(PNR_THREADS) signoff/$(1).toml --early $(PNR_BUILD)/$(1)/6_detail_place.def
 
-.PHONY: pnr-$(1) pnr-check-$(1) pnr-early-$(1)
+.PHONY: pnr-place-$(1) pnr-$(1) pnr-timing-$(1) pnr-check-$(1) pnr-early-$(1)
 endef
 
-PNR_PORT_VIEWS := $(PNR_BUILD)/osux_port/views/osux_port.lef $(PNR_BUILD)/osux_port/views/osux_port_placed_ss.lib
-PNR_SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+$(eval $(call pnr_level,osux_port,,,,,0.1,60%))
+$(eval $(call pnr_level,osux_top,$(PNR_PORT_VIEWS),$(PNR_SRAM_LEFS) $(PNR_BUILD)/osux_port/views/osux_port.lef,$(PNR_BUILD)/osux_port/final.gds,fakeregfile_128x64|fakeram7_256x32,0.25,50%))
 
-$(eval $(call pnr_level,osux_port,,,0.1,60%))
-$(eval $(call pnr_level,osux_top,$(PNR_PORT_VIEWS),$(PNR_SRAM_LEFS) $(PNR_BUILD)/osux_port/views/osux_port.lef,0.25,50%))
-
-$(PNR_PORT_VIEWS) &: $(PNR_BUILD)/osux_port/6_detail_place.odb flow/osux_port/views.tcl
-	$(call pnr_run,osux_port,views,views)
+# one corner in each session, so that each view keeps its own clock-to-output
+$(PNR_BUILD)/osux_port/views/osux_port.lef: $(PNR_BUILD)/osux_port/views/osux_port_ss.lib
+$(PNR_BUILD)/osux_port/views/osux_port_%.lib: $(PNR_BUILD)/osux_port/final.odb flow/osux_port/views.tcl
+	$(call pnr_run,osux_port,views_$*,views,PNR_CORNER=$*)
 
 pnr-osux_port: $(PNR_PORT_VIEWS)
 
 pnr: pnr-osux_port pnr-osux_top
+pnr-place: pnr-place-osux_port pnr-place-osux_top
 pnr-check: pnr-check-osux_port pnr-check-osux_top
 
-.PHONY: pnr pnr-check
+.PHONY: pnr pnr-place pnr-check

@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include tools/pnr.mk
+
+SIGNOFF ?= signoff
+LEVELS := osux_port osux_top
+
+.PHONY: all model sim bench mutants early check ci signoff clean
+
+all: synth pnr
+
+# model checks of the slot and queue protocol, outside CI
+model:
+	model/run_models.sh
+
+# the testbench outside signoff, every run
+sim:
+	tb/run_bench.sh
+
+# sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run signoff/osux_top.toml --only lock,design,bench --out build/signoff/bench-top
+	$(SIGNOFF) run signoff/osux_port.toml --only lock,design,bench --out build/signoff/bench-port
+
+mutants:
+	$(SIGNOFF) run signoff/osux_top.toml --only mutants --out build/signoff/mutants-top
+
+# constraints and taps on the placed layouts
+early: pnr-early-osux_port pnr-early-osux_top
+
+# floorplan and scan targets on the placed layouts
+check: pnr-check
+
+ci:
+	.ci/run
+
+signoff:
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
+
+clean:
+	rm -rf build/synth build/pnr build/signoff build/bench build/model
+
+.PHONY: xcheck-port xcheck-top vt-share
+
+# four-state reset check of each level on the rtl and the netlists
+xcheck-port: $(SYNTH_DIR)/osux_port/osux_port.v
+	XCHECK_PORT_NETLIST=$< scripts/xcheck/run_xcheck.sh port
+
+xcheck-top: $(SYNTH_DIR)/osux_port/osux_port.v $(SYNTH_DIR)/osux_top/osux_top.v
+	XCHECK_PORT_NETLIST=$(word 1,$^) XCHECK_TOP_NETLIST=$(word 2,$^) scripts/xcheck/run_xcheck.sh top
+
+# slvt share of each level
+vt-share: $(SYNTH_DIR)/osux_port/osux_port.v $(SYNTH_DIR)/osux_top/osux_top.v
+	mkdir -p build/vt
+	scripts/check_vt_share.py $(word 1,$^) --report build/vt/osux_port.txt
+	scripts/check_vt_share.py $(word 2,$^) --report build/vt/osux_top.txt

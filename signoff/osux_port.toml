@@ -1,0 +1,39 @@
+include = "signoff/osux_port.limits.toml"
+design = "designs/osux_port.json"
+
+[files]
+synth = "build/synth/osux_port/osux_port.v"
+def = "build/pnr/osux_port/final.def"
+gds = "build/pnr/osux_port/final.gds"
+
+[[mode]]
+name = "otu4"
+sdc = ["constraints/osux_port_otu4.sdc"]
+
+[[mode]]
+name = "otu2"
+sdc = ["constraints/osux_port_otu2.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/osux_port_scan.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# fabric budgets of the specification, section Interfaces between the levels
+[[timing.port]]
+name = ["ig_*", "eg_*", "cfg_*", "st_*", "ev_*"]
+modes = ["otu4", "otu2"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+# in shift every port is timed against scan_clk with the scan budget
+[[timing.port]]
+name = ["rx_*", "tx_*", "ig_*", "eg_*", "cfg_*", "st_*", "ev_*", "scan_*"]
+modes = ["scan"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]

@@ -9,7 +9,7 @@ include tools/pnr.mk
 SIGNOFF ?= signoff
 LEVELS := osux_port osux_top
 
-.PHONY: all model sim bench mutants early check ci signoff clean
+.PHONY: all model sim bench mutants early check equiv ci signoff clean
 
 all: synth pnr
 
@@ -34,6 +34,17 @@ early: pnr-early-osux_port pnr-early-osux_top
 
 # floorplan and scan targets on the placed layouts
 check: pnr-check
+
+# equivalence of each level's netlist with its rtl; a level listed in
+# signoff/pending as equiv_LEVEL is reported and left out
+equiv:
+	@for level in osux_port osux_top; do \
+	  if grep -q "^equiv_$$level " signoff/pending; then \
+	    echo "NOT RUN equiv_$$level: listed in signoff/pending"; \
+	  else \
+	    $(MAKE) --no-print-directory eqcheck-$${level#osux_} || exit 1; \
+	  fi; \
+	done
 
 ci:
 	.ci/run

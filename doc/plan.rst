@@ -147,11 +147,21 @@ The gate being opened first sees its enable at a rising edge while its
 output is low, and its first output pulse is a full high phase. The gate
 being closed ends on a full high phase, and the other gate cannot start until
 at least two of its own cycles after the stop. No output phase is therefore
-shorter than the shorter half period of the two clocks, 572.4 ps. The
-multiplexer's enable and status registers and its reset synchronizers are
-reset asynchronously by core_rst_n, and after a reset the selected side starts
-within three of its clock cycles. The multiplexer's registers stay on the rate
-clocks in scan mode and are on no scan chain.
+shorter than the shorter half period of the two clocks, 572.4 ps.
+
+The port clock must keep running through a core reset, because the port side
+of each partition keeps running then. Only the 10G side's reset synchronizer
+and enable synchronizer are reset (asynchronously, by core_rst_n). The 100G
+enable synchronizer and both falling-edge status flops have no reset. A core
+reset returns the rate select to 0, so the clock hands over from 10G to 100G
+by the normal glitch-free path, and at 100G it never stops. core_regs passes a
+rate change to the multiplexer at most once every 96 core cycles (71 ns),
+because a select that toggles faster than both synchronizers settle can
+enable both gates; in 4,000 random toggles spaced 1 to 61 ns this happened
+549 times, and with 71 ns spacing never. The multiplexer's registers stay on
+the rate clocks in scan mode and are on no scan chain. An assertion in the
+multiplexer measures every output phase in simulation and fails under 572 ps
+outside scan mode and core reset.
 
 In the otu4 and otu2 modes, case analysis holds the deselected gate's output
 at 0 and scan_mode at 0. The selected gate's enable is left free, because the
@@ -570,23 +580,29 @@ calendar address is driven:
    * - P, P+1
      - calendar read, entry registered
    * - P+2, P+3
-     - dequeue: queue_state read, head registered
+     - dequeue: queue_state read, head and its base address 6s registered
    * - P+4
-     - read address 6s computed and registered
-   * - P+5
      - read request, grant registered
-   * - P+6
+   * - P+5
      - bank read address to the macros
-   * - P+7
+   * - P+6
      - macro output and row-group multiplexer, registered
-   * - P+8
+   * - P+7
      - read crossbar, port_out registered
-   * - P+9
+   * - P+8
      - eg_ valid at the partition pins
 
-That is ten cycles to the pins, one under the limit. An assertion in
-``cal_sched`` checks the bound for every position whose engine and read
-requests met no wait.
+That is nine cycles to the pins, two under the limit. The engine registers
+6s with its answer so that the first read request goes out in the answer
+cycle; without that, eight 100G ports lost one idle OSU now and then on two
+seeds of eight. An assertion in ``cal_sched`` checks the bound for every
+position whose engine and read requests met no wait, and was seen to fail
+with the pins four cycles late.
+
+An enqueue takes three cycles, because it writes queue_state in the cycle
+its read returns. ``cal_sched`` raises ``deq_soon`` a cycle before a dequeue,
+which stops an engine from starting an enqueue that would delay it. Without
+both, dequeues waited behind enqueues and 100G egress ports sent idle OSUs.
 
 Model checking
 --------------

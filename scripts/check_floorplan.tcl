@@ -311,6 +311,7 @@ if {$level eq "osux_top"} {
       lappend bad "partitions found: $found"
     } else {
       set gaps {}
+      set remainder {}
       for {set index 0} {$index < 8} {incr index} {
         set inst $partition_of($index)
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
@@ -326,8 +327,19 @@ if {$level eq "osux_top"} {
           lassign [box_um [$partition_of([expr {$index - 1}]) getBBox]] -> below
           lappend gaps [expr {$below - $y1}]
         }
+        # below the stack the column holds top logic, so it is no channel
         if {$row == 3} {
-          lappend gaps $y0
+          set column [list [expr {$index < 4 ? 0 : $x0}] 0 [expr {$index < 4 ? $x1 : $die_width}] $y0]
+          set logic 0
+          foreach cell $cells {
+            if {[overlaps [box_um [$cell getBBox]] $column]} {
+              incr logic
+            }
+          }
+          if {$y0 > $max_channel + 1e-6 && !$logic} {
+            lappend bad [format "%.2f um below u_port%d hold no cells" $y0 $index]
+          }
+          lappend remainder [format "%.1f um with %d cells" $y0 $logic]
         }
         if {$index >= 4} {
           lassign [box_um [$partition_of([expr {$index - 4}]) getBBox]] -> facing
@@ -341,7 +353,7 @@ if {$level eq "osux_top"} {
         lappend bad [format "a channel of %.2f um" $widest]
       }
     }
-    verdict partitions [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : [format "0 to 3 west (R0) and 4 to 7 east (MY), facing, channels at most %.2f um" $widest]}]
+    verdict partitions [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : [format "0 to 3 west (R0) and 4 to 7 east (MY), facing, channels at most %.2f um, below the columns %s" $widest [join $remainder " and "]]}]
   }
 
   check keepout {

@@ -25,18 +25,22 @@ set vt_tags {R L SL}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap tag $vt_tags { file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef }]
 
-proc slow_libs {} {
+# corners are ss, tt and ff
+proc corner_libs {corner} {
+  set tag [string toupper $corner]
   set libs {}
   foreach vt {RVT LVT SLVT} {
-    foreach group {AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_nldm_211120.lib.gz
-                   SIMPLE_@_SS_nldm_211120.lib.gz SEQ_@_SS_nldm_220123.lib} {
-      lappend libs [file join $::platform_dir lib NLDM asap7sc7p5t_[string map [list @ $vt] $group]]
+    foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
+                   SIMPLE_@_#_nldm_211120.lib.gz SEQ_@_#_nldm_220123.lib} {
+      lappend libs [file join $::platform_dir lib NLDM asap7sc7p5t_[string map [list @ $vt # $tag] $group]]
     }
   }
   return $libs
 }
 
-proc read_views {} {
+# placement times at SS alone; from the clock tree on, SS and FF are read together and
+# each corner is named in the scenes of read_scenes
+proc read_views {{corners ss}} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
     read_lef $lef
@@ -44,15 +48,46 @@ proc read_views {} {
   foreach lef [macro_lefs] {
     read_lef $lef
   }
-  foreach lib [concat [slow_libs] [macro_libs]] {
-    read_liberty $lib
+  set done {}
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] [macro_libs $corner]] {
+      if {$lib ni $done} {
+        read_liberty $lib
+        lappend done $lib
+      }
+    }
   }
+  set ::corners $corners
 }
 
-proc load_stage {stage} {
-  read_views
+proc load_stage {stage {corners ss}} {
+  read_views $corners
   read_db $::out_dir/$stage.odb
-  log_step "loaded $stage"
+  log_step "loaded $stage at [join $corners { and }]"
+}
+
+# one scene for each mode and corner, so that the tree and the repairs see them all at once; read
+# again after the tree, the constraints follow it
+proc read_scenes {modes} {
+  set_mode [lindex $modes 0]
+  foreach mode $modes {
+    read_mode_sdc $mode 0 $mode
+    if {[info commands repair_exceptions] ne ""} {
+      repair_exceptions $mode
+    }
+  }
+  set_mode [lindex $modes 0]
+  if {[info exists ::scenes]} {
+    return
+  }
+  set ::scenes {}
+  foreach mode $modes {
+    foreach corner $::corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [corner_libs $corner] [macro_libs $corner]]
+      lappend ::scenes ${mode}_$corner
+    }
+  }
+  log_step "scenes $::scenes"
 }
 
 proc save_stage {stage} {
@@ -91,8 +126,11 @@ proc mode_sdc {mode} {
   error "no SDC for $design in mode $mode under $folder"
 }
 
-proc read_mode_sdc {mode {without_drivers 0}} {
-  set ::clock_tree_built 0
+# a stage after the clock tree sets ::clock_tree_built to 1 first, so that port budgets follow the tree
+proc read_mode_sdc {mode {without_drivers 0} {scene_mode ""}} {
+  if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+  }
   set ::SIGNOFF_MODE $mode
   set ::env(SIGNOFF_MODE) $mode
   set ::sdc_mode $mode
@@ -110,7 +148,13 @@ proc read_mode_sdc {mode {without_drivers 0}} {
     puts $channel $text
     close $channel
   }
+  if {$scene_mode ne ""} {
+    set_mode $scene_mode
+  }
   read_sdc $sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   log_step "read $sdc for mode $mode"
 
   if {![regexp -line {^\s*set_timing_derate\M} $text]} {
@@ -133,8 +177,10 @@ proc read_mode_sdc {mode {without_drivers 0}} {
   }
 }
 
+# the platform prices clock wires at 51 ohm/um, while the trees are routed on M5 at 19
 proc set_wire_values {} {
   source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   foreach {layer resistance} $::thick_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance
   }
@@ -197,4 +243,42 @@ proc save_pin_bands {bands} {
 proc load_pin_bands {} {
   source $::out_dir/pin_bands.tcl
   return $pin_bands
+}
+
+# cells without fillers, and their share of the core outside macros and hard blockages
+proc stage_figures {} {
+  set block [ord::get_db_block]
+  set per_um [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set blocked 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set size [expr {double([$box dx]) * [$box dy] / $per_um / $per_um}]
+    if {[$master isBlock]} {
+      set blocked [expr {$blocked + $size}]
+    } elseif {![$master isFiller]} {
+      incr cells
+      set area [expr {$area + $size}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      set blocked [expr {$blocked + double([$box dx]) * [$box dy] / $per_um / $per_um}]
+    }
+  }
+  set core [$block getCoreArea]
+  set free [expr {double([$core dx]) * [$core dy] / $per_um / $per_um - $blocked}]
+  return [list cells $cells cell_area_um2 [format %.1f $area] utilization_pct [format %.1f [expr {100 * $area / $free}]]]
+}
+
+proc record_stage {stage {extra {}}} {
+  set figures [concat [stage_figures] $extra]
+  set channel [open $::report_dir/stage_$stage.tsv w]
+  puts $channel [join [concat level stage [dict keys $figures]] \t]
+  puts $channel [join [concat $::design $stage [dict values $figures]] \t]
+  close $channel
+  log_step "$stage: [join [lmap {key value} $figures { list $key $value }] {, }]"
 }

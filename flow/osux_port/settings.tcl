@@ -46,4 +46,20 @@ set place_density 0.70
 set timing_mode otu4
 
 proc macro_lefs {} { return {} }
-proc macro_libs {} { return {} }
+proc macro_libs {corner} { return {} }
+
+# clock tree and repair, with SS for setup and FF for hold, in the main mode and in scan shift
+set repair_corners {ss ff}
+set repair_modes {otu4 scan}
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew 40
+
+# flat timing reads hold inside a partition 4 to 6 ps worse than alone; 10 ps doubled the hold buffers
+set hold_margin 5
+
+# sign-off extraction put 12 pins 13% over a slew limit that the global routes had met
+set slew_margin 20
+
+# routing: pairs of layers and the share of their capacity kept back for detailed routing
+set routing_adjustment {M2-M6 0.25}
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

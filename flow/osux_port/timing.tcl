@@ -1,9 +1,16 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/timing.tcl
+source $flow_dir/common/clock.tcl
 
+set stage [setting PNR_STAGE 6_detail_place]
 set mode [setting PNR_MODE $timing_mode]
-load_stage 6_detail_place
+set corner [setting PNR_CORNER ss]
+load_stage $stage $corner
+set clock_tree_built [stage_after_tree $stage]
 read_mode_sdc $mode
 set_wire_values
-estimate_parasitics -placement
-report_placed_timing $mode
+stage_parasitics $stage
+report_stage_timing $stage $mode $corner [expr {$clock_tree_built ? 0.0 : 0.05}]
+if {$clock_tree_built} {
+  report_clock_tree $report_dir/clock_tree_${stage}_${mode}_$corner.tsv $corner
+}

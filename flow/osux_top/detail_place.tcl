@@ -14,4 +14,5 @@ optimize_mirroring
 check_placement -verbose
 report_design_area
 
+record_stage 6_detail_place
 save_stage 6_detail_place

@@ -29,7 +29,8 @@ set table_count 0
 foreach kind $table_kinds {
   incr table_count [llength [instances_matching $table_master $kind]]
 }
-set bank_stack [expr {$bank_groups * [snap_up $bank_height $height_step]}]
+set group_pitch [snap_up [expr {$bank_height + $row_group_gap}] $height_step]
+set bank_stack [expr {$bank_groups * $group_pitch}]
 
 # two grid steps cover the snapping of the banks and of the tables
 proc middle_height {rows gap} {
@@ -38,31 +39,35 @@ proc middle_height {rows gap} {
   return [expr {($stack + $gap + 2 * $height_step) / (1.0 - $keepout_height)}]
 }
 
-# partitions stack down each side, so the channels may widen up to their limit and the tables
-# drop to fewer rows before the middle fails to fit
-set gap $channel
-while {[middle_height $table_rows $gap] > 4 * $partition_height + 5 * $gap} {
-  if {$gap < $max_channel} {
-    set gap $max_channel
-  } elseif {$table_rows > 1} {
-    incr table_rows -1
-  } else {
-    error [format "the middle needs %.1f um of height, and four partitions with %.1f um channels give %.1f" \
-      [middle_height 1 $gap] $gap [expr {4 * $partition_height + 5 * $gap}]]
+# the middle holds the row of banks with its links, or the row of tables if that is wider
+proc middle_width {rows} {
+  global row_width link_gap table_width table_count table_pair_width side_logic
+  set table_row [expr {int(ceil(double($table_count) / $rows / 2)) * $table_pair_width}]
+  return [expr {max($row_width + 2 * ($link_gap + $table_width), $table_row) + 2 * $side_logic}]
+}
+
+# Each column stacks its four partitions from the north edge, and the rest of the column below them
+# holds top logic, so the die keeps its aspect. The rows of tables that give the smaller die are taken.
+set gap_x [snap_down $max_channel $width_step]
+set gap_y [expr {[snap_down [expr {$partition_height + $max_channel}] $stack_step] - $partition_height}]
+set stack_height [expr {4 * ($partition_height + $gap_y)}]
+set best {}
+for {set rows $table_rows} {$rows >= 1} {incr rows -1} {
+  set needed [expr {max([middle_height $rows $gap_y], $stack_height)}]
+  set width [snap_up [expr {max(2 * ($gap_x + $partition_width) + [middle_width $rows], $aspect_ratio * $needed)}] $width_step]
+  set height [snap [expr {$width / $aspect_ratio}] $stack_step]
+  if {$height < $needed} {
+    set height [snap_up $needed $stack_step]
+  }
+  log_step [format "%d rows of tables: die %.3f x %.3f um" $rows $width $height]
+  if {![llength $best] || $width * $height < [lindex $best 1] * [lindex $best 2]} {
+    set best [list $rows $width $height]
   }
 }
-set die_height [snap [expr {4 * $partition_height + 5 * $gap}] $height_step]
-if {$die_height > 4 * $partition_height + 5 * $max_channel} {
-  set die_height [expr {$die_height - $height_step}]
-}
-set gap [expr {($die_height - 4 * $partition_height) / 5.0}]
-
-# the width follows the row of banks with its links, or the row of tables if that is wider
-set table_row [expr {int(ceil(double($table_count) / $table_rows / 2)) * $table_pair_width}]
-set middle_width [expr {max($row_width + 2 * ($link_gap + $table_width), $table_row) + 2 * $side_logic}]
-set die_width [snap_up [expr {max($aspect_ratio * $die_height, 2 * ($gap + $partition_width) + $middle_width)}] $width_step]
-log_step [format "partition %.3f x %.3f um, die %.3f x %.3f um (%.2f:1), channels %.2f um, %d rows of tables" \
-  $partition_width $partition_height $die_width $die_height [expr {$die_width / $die_height}] $gap $table_rows]
+lassign $best table_rows die_width die_height
+set gap $gap_y
+log_step [format "partition %.3f x %.3f um, die %.3f x %.3f um (%.2f:1), channels %.3f um to the side edges and %.3f um between, %d rows of tables, %.2f um of top logic below each column" \
+  $partition_width $partition_height $die_width $die_height [expr {$die_width / $die_height}] $gap_x $gap_y $table_rows [expr {$die_height - $stack_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -77,9 +82,9 @@ foreach inst [instances_of $partition_master] {
   set row [expr {$index % 4}]
   set y [expr {$die_height - ($row + 1) * ($partition_height + $gap)}]
   if {$index < 4} {
-    place_at $inst [snap_down $gap $width_step] $y R0
+    place_at $inst $gap_x $y R0
   } else {
-    place_at $inst [expr {$die_width - [snap_down $gap $width_step] - $partition_width}] $y MY
+    place_at $inst [expr {$die_width - $gap_x - $partition_width}] $y MY
   }
   dict set partition_y $index $y
 }
@@ -102,13 +107,17 @@ foreach inst [instances_of $bank_master] {
     set x [expr {$x + $bank_width + $decode_channel}]
     set orient R0
   }
-  place_at $inst $x [expr {$bank_y + $group * [snap_up $bank_height $height_step]}] $orient
+  place_at $inst $x [expr {$bank_y + $group * $group_pitch}] $orient
 }
 
-# slot links beside the row, pins toward the banks
+# Slot links beside the north end of the row, pins toward the banks. There they are nearest the
+# queue_state tables, whose read data reaches them in the same cycle, and they leave the south end of
+# the side strips to the buses of the lowest partitions.
 set links [sort_by_number [instances_matching $table_master $link_kind] $link_kind]
+set link_pitch [snap_up [expr {$table_height + $macro_halo}] $height_step]
+set bank_top [expr {$bank_y + ($bank_groups - 1) * $group_pitch + $bank_height}]
 foreach inst $links position {0 1 2 3} {
-  set y [expr {$bank_y + ($position % 2) * [snap_up [expr {$table_height + $macro_halo}] $height_step]}]
+  set y [snap_down [expr {$bank_top - $table_height - ($position % 2) * $link_pitch}] $height_step]
   if {$position < 2} {
     place_at $inst [snap [expr {$row_x - $link_gap - $table_width}] $width_step] $y MY
   } else {
@@ -116,10 +125,19 @@ foreach inst $links position {0 1 2 3} {
   }
 }
 
-# tables in rows along the north edge, in pairs facing a channel
-set tables {}
+# Tables in rows along the north edge, in pairs facing a channel. Each row takes an equal share of
+# every kind in the order of table_kinds, so that queue_state stays in the middle of every row.
+set sorted {}
 foreach kind $table_kinds {
-  set tables [concat $tables [sort_by_number [instances_matching $table_master $kind] $kind]]
+  dict set sorted $kind [sort_by_number [instances_matching $table_master $kind] $kind]
+}
+set tables {}
+for {set row 0} {$row < $table_rows} {incr row} {
+  foreach kind $table_kinds {
+    set all [dict get $sorted $kind]
+    set share [expr {[llength $all] / $table_rows}]
+    set tables [concat $tables [lrange $all [expr {$row * $share}] [expr {($row + 1) * $share - 1}]]]
+  }
 }
 set per_row [expr {int(ceil(double([llength $tables]) / $table_rows))}]
 set table_x [snap [expr {($die_width - $per_row / 2 * $table_pair_width) / 2}] $width_step]

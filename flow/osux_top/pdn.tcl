@@ -24,9 +24,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs have their supply on M4 under the M5 straps
+# SRAMs have their supply on M4. A macro 8.36 um wide can fall between the core's M5 straps, so each
+# gets straps of its own, joined to the core's M6 straps above.
 define_pdn_grid -name sram -macro -cells [sram_masters] -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # partitions bring their supply up to M6 pins, joined from the M7 straps
 define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE -halo [lrepeat 4 0]

@@ -1,11 +1,14 @@
 # die
 set aspect_ratio 1.5
 set final_utilization 0.68
-set channel 10.8
 set max_channel 12.0
 set core_margin 1.08
 set width_step 0.432
 set height_step 2.16
+
+# rows (0.27 um) and the M4 and M6 tracks (0.048 and 0.064 um) meet every 8.64 um, so partitions stacked
+# at that step keep their pins on the tracks of the top
+set stack_step 8.64
 
 # keep-out of the line synthesizer, as fractions of the die
 set keepout_width [expr {1.0 / 6}]
@@ -17,6 +20,10 @@ set bank_groups 4
 set bank_columns 4
 set decode_channel 9.72
 set bank_lift 4.32
+
+# Macros block M1 to M4, so only M6 crosses the bank row from west to east. Gaps between the row
+# groups let M2 and M4 through as well, where the first global route overflowed at the seams.
+set row_group_gap 4.32
 set link_gap 10.8
 
 # conn_table, calendar and queue_state in at most two rows along the north edge
@@ -45,14 +52,15 @@ set macro_halo 2.16
 set clock_pin_span 43.2
 set clock_mux_pattern {^u_clkmux[0-9]+/}
 
-# scan: eight chains shared over the trees in proportion to their flops
-set scan_chains {0 * 1 * 2 * 3 * 4 * 5 * 6 * 7 *}
+# scan: the pclk flops have a chain of their own, because a lockup latch on a shared chain left a
+# core_clk to pclk path into the first pclk flop that the functional modes time
+set scan_chains {0 * 1 * 2 * 3 * 4 * 5 * 6 * 7 cell:u_pclk_mux/u_cell}
 set scan_plain_pattern {^u_clkmux[0-9]+/|rst_sync|reset_sync}
 set sync_first_pattern {sync[a-z_0-9]*/(.*/)?(stage1|sync1|s1|meta)}
 set scan_band 10.8
 
 # placement
-set place_density 0.70
+set place_density 0.60
 set timing_mode otu4
 
 # macro classes by master and instance name; the digits after the key give bank, row group and column slice
@@ -67,12 +75,38 @@ proc macro_lefs {} {
   return [list $kit/fakeregfile_128x64.lef $kit/fakeram7_256x32.lef [partition_view lef]]
 }
 
-proc macro_libs {} {
+# the memories have one typical view, which serves every corner
+proc macro_libs {corner} {
   set kit $::platform_dir/lib/NLDM
-  return [list $kit/fakeregfile_128x64.lib $kit/fakeram7_256x32.lib [partition_view lib]]
+  return [list $kit/fakeregfile_128x64.lib $kit/fakeram7_256x32.lib [partition_view lib $corner]]
 }
 
-proc partition_view {kind} {
+proc partition_view {kind {corner ss}} {
   set folder [setting PNR_PARTITION_VIEWS build/pnr/osux_port/views]
-  return [dict get [list lef $folder/osux_port.lef lib $folder/osux_port_placed_ss.lib] $kind]
+  return [dict get [list lef $folder/osux_port.lef lib $folder/osux_port_$corner.lib] $kind]
+}
+
+# clock tree and repair, with SS for setup and FF for hold, in the main mode and in scan shift
+set repair_corners {ss ff}
+set repair_modes {otu4 scan}
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew 60
+# an SRAM clock pin loads 25 fF, as much as 50 flops, so each SRAM leaf gets a leaf-sized buffer
+set sram_clock_buffer BUFx16f_ASAP7_75t_SL
+# the 5 ps of the partition's margin took 6,570 hold buffers at the top's global routes
+set hold_margin 2
+set slew_margin 20
+
+# routing: pairs of layers and the share of their capacity kept back for detailed routing; M6 and M7
+# carry the long runs over the macros, where no pins or vias below need the room
+set routing_adjustment {M2-M5 0.25 M6-M7 0.10}
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# The scan constraints bound scan_en into the 100G clock gates by 1144.8 ps, less than the 3200 ps input
+# delay of the port alone, so no repair can meet that check. Repair sessions leave it out, and the
+# timing reports, which read the constraints unchanged, still show it.
+proc repair_exceptions {mode} {
+  if {$mode eq "scan"} {
+    set_false_path -setup -from [get_ports scan_en] -to [get_pins u_clkmux*/u_gate_otu4/u_icg/SE]
+  }
 }

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+load_stage 6_detail_place $repair_corners
+read_scenes $repair_modes
+set_wire_values
+restrict_cells
+estimate_parasitics -placement
+
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# port budgets count from the mean register arrival once the tree stands
+set clock_tree_built 1
+read_scenes $repair_modes
+estimate_parasitics -placement
+
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+report_design_area
+
+record_stage 7_clock_tree
+save_stage 7_clock_tree

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import csv
-import glob
 import os
 import sys
 
 levels = ["osux_port", "osux_top"]
 modes = ["otu4", "otu2", "scan"]
+stages = ["final", "9_detail_route", "8_global_route", "7_clock_tree", "6_detail_place"]
+corners = ["ss", "tt", "ff"]
 
 
 def read_pending(path):
@@ -18,6 +19,13 @@ def read_pending(path):
     return keys
 
 
+def last_stage(reports):
+    for stage in stages:
+        if os.path.exists(os.path.join(reports, f"timing_{stage}_otu4_ss.tsv")):
+            return stage
+    return None
+
+
 def main():
     if len(sys.argv) != 3:
         print("usage: check_slack.py PNR_BUILD PENDING")
@@ -25,37 +33,49 @@ def main():
     build, pending_path = sys.argv[1], sys.argv[2]
     pending = read_pending(pending_path)
     errors = []
-    listed_used = set()
+    used = set()
 
     for level in levels:
+        reports = os.path.join(build, level, "reports")
+        stage = last_stage(reports)
+        if stage is None:
+            errors.append(f"{level}: no timing report under {reports}")
+            continue
+        # hold is judged only once the clock tree is built
+        kinds = ["setup"] if stage == "6_detail_place" else ["setup", "hold"]
         for mode in modes:
-            path = os.path.join(build, level, "reports", f"timing_{mode}.tsv")
-            if not os.path.exists(path):
-                errors.append(f"{path}: missing")
-                continue
-            with open(path) as report:
-                rows = list(csv.DictReader(report, delimiter="\t"))
-            if not rows:
-                errors.append(f"{path}: no rows")
-            for row in rows:
-                try:
-                    wns = float(row["wns_ps"])
-                    clock = row["clock"]
-                except (KeyError, TypeError, ValueError):
-                    errors.append(f"{path}: unreadable row {row}")
+            found = False
+            for corner in corners:
+                path = os.path.join(reports, f"timing_{stage}_{mode}_{corner}.tsv")
+                if not os.path.exists(path):
                     continue
-                key = f"placed_slack_{level}_{mode}_{clock}"
-                state = "met" if wns >= 0 else "negative"
-                print(f"{level:10s} {mode:5s} {clock:12s} wns {wns:9.1f} ps  {state}")
-                if wns < 0:
-                    if key in pending:
-                        listed_used.add(key)
-                    else:
-                        errors.append(f"{key}: {wns:.1f} ps and not in {pending_path}")
+                found = True
+                with open(path) as report:
+                    rows = list(csv.DictReader(report, delimiter="\t"))
+                if not rows:
+                    errors.append(f"{path}: no rows")
+                for row in rows:
+                    for kind in kinds:
+                        try:
+                            wns = float(row[f"{kind}_wns_ps"])
+                            clock = row["clock"]
+                        except (KeyError, TypeError, ValueError):
+                            errors.append(f"{path}: unreadable row {row}")
+                            continue
+                        key = f"slack_{level}_{mode}_{corner}_{clock}_{kind}"
+                        if wns < 0:
+                            print(f"{level:10s} {stage:15s} {mode:5s} {corner} {clock:12s} {kind:5s} {wns:9.1f} ps")
+                            if key in pending:
+                                used.add(key)
+                            else:
+                                errors.append(f"{key}: {wns:.1f} ps at {stage}, not in {pending_path}")
+            if not found:
+                errors.append(f"{level}: no report for mode {mode} at {stage}")
+        print(f"{level}: judged at stage {stage}")
 
     # a listed miss that no longer fails must be taken out
-    for key in sorted(k for k in pending if k.startswith("placed_slack_")):
-        if key not in listed_used:
+    for key in sorted(k for k in pending if k.startswith("slack_")):
+        if key not in used:
             errors.append(f"{key}: listed in {pending_path} but not failing")
 
     for error in errors:

@@ -37,3 +37,25 @@ name = ["rx_*", "tx_*", "ig_*", "eg_*", "cfg_*", "st_*", "ev_*", "scan_*"]
 modes = ["scan"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
+
+# crossings, as the specification's sections Crossing buffers and Events and status describe
+[[crossing]]
+scheme = "synchroniser"
+from = ["enable_q", "u_crc_error_sync.src_code_q", "u_eg_fifo.rd_code_q", "u_eg_fifo.wr_code_q", "u_full_drop_sync.src_code_q", "u_ig_fifo.rd_code_q", "u_ig_fifo.wr_code_q", "u_underrun_sync.toggle_q"]
+reason = "Gray-coded buffer pointers and event counts, the event toggle and the port enable, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "outside pin; asserts asynchronously and is released through a synchronizer in each clock it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["line_rst_n"]
+reason = "outside pin; asserts asynchronously and is released through a synchronizer in each clock it reaches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ig_fifo.g_word[*].word_q", "u_eg_fifo.g_word[*].word_q"]
+to = ["u_ig_fifo.rd_data_q", "u_eg_fifo.rd_data_q"]
+reason = "crossing-buffer words, read only after the synchronized write pointer shows them written"

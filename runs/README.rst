@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for each run that decided something, oldest first. Slack is the worst
+setup slack of core_clk at SS unless the row says otherwise; hold is the worst
+at FF after the clock tree. A dash means the figure does not exist at that
+stage. The records beside this file give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis, depths 7 to 13
+     - partition
+     - synthesis
+     - +1 to +7 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,525 to 3,126
+     - synth-first
+   * - first synthesis
+     - top
+     - synthesis
+     - -146 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,014
+     - synth-first
+   * - first placement, 1.92:1 die
+     - top
+     - detailed placement
+     - -30.5
+     - -1,936
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-floorplan
+   * - queue_state macros moved to mid-row
+     - top
+     - detailed placement
+     - -8.0
+     - -27.9
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-floorplan
+   * - 3:2 die, pclk chain of its own
+     - top
+     - detailed placement
+     - -5.1
+     - -5.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-floorplan, top-scan-chains
+   * - first routed partition
+     - partition
+     - GDS
+     - +59
+     - 0
+     - -2 (scan, FF)
+     - 0
+     - 0 (router)
+     - 4,115
+     - port-signoff-first
+   * - repair over otu4 and scan at SS and FF
+     - partition
+     - GDS
+     - +71
+     - 0
+     - +5
+     - 0
+     - 0 (router)
+     - 4,116
+     - port-signoff-first, port-clock-tree
+   * - whole sign-off, first
+     - partition
+     - sign-off
+     - +71
+     - 0
+     - +5
+     - 0
+     - GDS older than the layout
+     - 4,116
+     - port-signoff-whole
+   * - clock tree built
+     - top
+     - clock tree
+     - -31.2
+     - -3,780
+     - \-
+     - \-
+     - \-
+     - \-
+     - (this table)

@@ -99,6 +99,16 @@ stage. The records beside this file give the paths, causes and fixes.
      - GDS older than the layout
      - 4,116
      - port-signoff-whole
+   * - whole sign-off, second
+     - partition
+     - SIGNOFF PASS
+     - +71
+     - 0
+     - +5
+     - 0
+     - 0
+     - 4,116
+     - port-signoff-whole
    * - clock tree built
      - top
      - clock tree

@@ -1,16 +1,17 @@
 Hutch-OSUX floorplan
 ====================
 
-The switch is laid out in two levels. The partition ``osux_port`` is placed
-first and hardened, and its abstract and placed timing view are then used
-eight times in the top ``osux_top``, which holds the 92 SRAM macros and the
-shared logic. Both levels are built by the scripts in ``flow/``, one script a
-stage, and every stage starts from the database that the one before it saved.
-The commands that run them are in ``tools/`` (see its README).
+The switch is laid out in two levels. The partition ``osux_port`` is placed,
+routed and hardened first. Its abstract and its timing views, one per
+corner, are then used eight times in the top ``osux_top``, which holds the 92
+SRAM macros and the shared logic. Both levels are built by the scripts in
+``flow/``, one script a stage, and every stage starts from the database that
+the one before it saved. The commands that run them are in ``tools/`` (see
+its README).
 
-The figures in this document come from the first netlists of both levels.
 Sizes are computed by the floorplan scripts from the netlist and the macro
-views, so they move with the netlists.
+views, so they move with the netlists. The figures below come from the
+partition netlist at a crossing depth of 13 and the first top netlist.
 
 Partition ``osux_port``
 -----------------------
@@ -23,7 +24,7 @@ with its scan flops, repair buffers and clock tree, sits at 68%::
 
    core area = A x 1.12 x 1.16 / 0.68
 
-The die is 2:1, with a core margin of 1.08 um on every side. The width is
+The core is 2:1 before rounding, with a margin of 1.08 um on every side. The width is
 rounded up to 0.432 um, a common multiple of the site width (0.054 um) and of
 the M3 and M5 pitches, and the height to 2.16 um, eight rows, which is also a
 multiple of the M4 pitch. This keeps the abstract on the grids of the top.
@@ -34,21 +35,22 @@ multiple of the M4 pitch. This keeps the abstract on the grids of the top.
    * - figure
      - value
    * - synthesized cell area
-     - 3003.0 um2
+     - 3126.3 um2
    * - core area from the rule
-     - 5737.6 um2
+     - 5973.0 um2
    * - die
-     - 109.296 x 56.160 um
+     - 111.888 x 58.320 um (1.92:1)
    * - core
-     - 107.136 x 54.000 um (200 rows)
+     - 109.728 x 56.160 um (208 rows)
    * - placed cells and taps
-     - 3749 um2, 64.8% of the core
+     - 3898 um2, 63.3% of the core
+   * - routed cells and taps, without fillers
+     - 4140 um2, 67.2% of the core
 
-Scan added 19% to the cell area, more than the 12% of the rule, because more
-than half of the cells are flops. With the port buffers and repair the placed
-area is 25% over the synthesized one, against 30% planned for the whole
-layout, so the clock tree and hold repair have about 5% of area left before
-the core passes 68%.
+Scan and the port buffers took the placed area 25% over the synthesized one,
+the clock tree and the hold buffers another 6%. The whole layout is 32% over
+the synthesized area, against 30% in the rule, and it ends 0.8 points under
+the 68% target.
 
 Pins
 ~~~~
@@ -151,31 +153,90 @@ buffers, inverters and clock gates to a port.
      - flops
    * - 0
      - ``port_clk``
-     - 1102
+     - 1169
    * - 1
      - ``port_clk``
-     - 1103
+     - 1170
    * - 2
      - ``core_clk``
-     - 2801
+     - 2867
    * - 3
      - ``core_clk``
-     - 2802
+     - 2867
 
 No chain ends on a synchronizer's first stage. A flop counts as one when its
 name says so (a ``stage1`` register under a ``*sync`` instance) or when a flop
 of another tree is within three gates of its data input. Where the last flop
 of a chain is one, the nearest flop before it that is not takes its place.
 
+Clock trees
+~~~~~~~~~~~
+
+The trees are built after detailed placement with SLVT buffers of the three
+largest sizes (``BUFx12f``, ``BUFx16f``, ``BUFx24``) and a skew limit of
+40 ps. Clock wires are estimated with the resistance and capacitance of M5,
+where the trunks are routed, rather than the platform's default for clock
+wires (51 ohm/um against 19). The builder's own choice, all RVT, put the
+core_clk insertion at 250 to 262 ps, over the budget. Once the tree stands,
+the constraints are read again with the tree marked as built, so that the
+port delays count from the mean register arrival, and then setup and hold
+are repaired.
+
+.. list-table:: Trees after routing, extracted, registers only
+   :header-rows: 1
+
+   * - tree
+     - budget
+     - insertion at SS (ps)
+     - skew at SS (ps)
+     - insertion at FF (ps)
+   * - ``port_clk``
+     - at most 380 ps, skew 60 ps
+     - 145.8 to 153.0
+     - 7.1
+     - 84.2 to 97.4
+   * - ``core_clk``
+     - 200 ps, skew 40 ps
+     - 155.7 to 167.2
+     - 11.5
+     - 92.2 to 106.1
+
+Insertion is taken midway between the early and the late arrival of each
+register clock pin. In scan mode both trees carry scan_clk and lie within
+22 ps of each other at SS.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+From the tree on, every repair sees modes ``otu4`` and ``scan`` at SS and FF
+at once, as four timing scenes. SS is read for setup and FF for hold, and
+both are checked at both corners. ``otu2`` differs from ``otu4`` only by the
+port clock's period and is timed but not repaired. Hold is repaired with a
+margin of 5 ps, because flat timing reads hold inside a block 4 to 6 ps worse
+than the block alone. A margin of 10 ps doubled the hold buffers to 2,909,
+almost all on scan inputs fed straight from the previous flop. Slew and
+capacitance limits are repaired with a margin of 20%, because extraction read
+twelve pins 13% over a limit that the estimates had met.
+
+Global routing keeps 25% of the capacity of M2 to M6 for detailed routing,
+and the partition routes with no overflow. Repairs on the global routes are
+followed by a second global route. Detailed routing uses M2 to M6, fillers
+of the three flavors close the rows, and the layout is written as
+``final.odb``, ``final.def`` and ``final.v``. The GDS is merged from the DEF
+and the cells' GDS with KLayout.
+
 Views for the top
 ~~~~~~~~~~~~~~~~~
 
-The abstract is written with every layer used by the partition blocked, and
-the supply pins on M6. The placed timing view is written at SS in a session
-that loads only that corner, from the otu4 constraints with their
-``set_driving_cell`` lines taken out, so that no arc carries the driver of a
-port. The same view serves both rates and scan, since the partition's clocks
-are defined on its own pins.
+The abstract is written from the routed partition with every layer used by
+the partition blocked, and the supply pins on M6. One Liberty view is written
+for each of SS, TT and FF (``osux_port_ss.lib`` and so on), each in a session
+that loads only that corner, after extraction, with the tree marked as built
+and from the ``otu4`` constraints with their ``set_driving_cell`` lines taken
+out, so that no arc carries the driver of a port. With several corners in one
+session every view would carry the slow clock-to-output. The same views serve
+both rates and scan, since the partition's clocks are defined on its own
+pins.
 
 Top ``osux_top``
 ----------------
@@ -183,52 +244,69 @@ Top ``osux_top``
 Die
 ~~~
 
-The four partitions of each side are stacked with channels of at most 12 um
-between them and to the die edge, so the height is::
+Each side stacks its four partitions from the north edge, with channels of
+at most 12 um between them, to the north edge and to the west or east edge.
+The rest of each column, below the lowest partition, holds top logic. The die
+is therefore not tied to the height of the partition stack, and it is sized
+to 3:2 from what the middle must hold.
 
-   H = 4 x Hp + 5 x c,  c <= 12 um
+The channels are the largest steps under 12 um that keep the partitions on
+the grids of the top: 11.664 um to the side edges (a multiple of 0.432 um)
+and 10.8 um between partitions and to the north edge. With the latter, the
+partition pitch is 69.12 um, a multiple of 8.64 um, where the rows and the
+M4 and M6 tracks (0.048 and 0.064 um) meet, so that the partition pins stay
+on the tracks of the top. The die height is rounded to the same step and the
+width to 0.432 um.
 
-The middle, between the partition columns, must hold the keep-out and above
-it the banks, the crossbar band and the tables. The banks are lifted 4.32 um
-over the keep-out and take four row groups of 34.56 um. The crossbar band is
-at least 25.92 um, the *n* rows of 42 um tables stand 4.32 um apart, the
-north channel is *c*, and two grid steps of 2.16 um cover snapping. Since the
-keep-out takes a fifth of the height::
+The middle, between the partition columns, holds the keep-out and above it
+the banks, the crossbar band and the tables. The banks stand 4.32 um over the
+keep-out in four row groups at a pitch of 38.88 um (33.6 um of macro and
+5.28 um of gap). The crossbar band is 25.92 um, the *n* rows of 42 um tables
+stand 4.32 um apart, the north channel is *c*, and two grid steps of 2.16 um
+cover snapping. Since the keep-out takes a fifth of the height::
 
-   H >= (168.48 + 46.32 n + c) / 0.8
+   H >= (4.32 + 4 x 38.88 + 25.92 + 46.32 n - 4.32 + c + 4.32) / 0.8
+   H >= 4 x (Hp + c)
 
-The scripts first widen the channels to 12 um and then drop the tables from
-two rows to one before they give up. The width is the larger of 1.5 H and the
-partition columns plus the middle, which is the row of banks with the slot
-links beside it, or the row of tables if that is wider, plus 10.8 um on each
-side for ``port_in`` and ``port_out``.
+The width must hold both partition columns with their side channels, and
+between them the row of banks with the slot links (10.8 um away, 8.36 um
+wide) or the row of tables, whichever is wider, plus 10.8 um on each side for
+``port_in`` and ``port_out``::
+
+   W >= 2 x (11.664 + Wp) + max(211.52 + 2 x 19.16, 23.2 x 24 / 2n) + 21.6
+   W >= 1.5 H
+
+Both table arrangements are computed and the smaller die is taken.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - partition
-     - 109.296 x 56.160 um
-   * - channels
-     - 11.66 um
-   * - height
-     - 282.96 um
-   * - rows of tables
-     - 1
+     - two rows of tables
+     - one row of tables
+   * - middle height needed
+     - 361.5 um
+     - 303.6 um
+   * - partition stack (4 x 69.12 um)
+     - 276.48 um
+     - 276.48 um
    * - middle width needed
-     - 300.0 um (the row of 24 tables)
+     - 271.44 um
+     - 300.0 um
    * - die
-     - 542.16 x 282.96 um, 1.92:1
-   * - placed cells and taps
-     - 20465 um2, 29.4% of the core outside macros and keep-out
+     - 542.592 x 362.880 um
+     - 547.344 x 362.880 um
 
-With the present partition the die is not 3:2. The partition is 56 um high
-rather than the 80 um of the first estimate, so two rows of tables do not
-fit above the banks, and the single row of 24 tables sets the width. A
-partition at least 70.4 um high would give back the second row and a die of
-about 1.7:1. The floorplan check reports the aspect as failed until this is
-settled.
+The die is 542.592 x 362.880 um (1.50:1) with two rows of tables. The middle
+height sets it, and the width follows from the aspect, so the middle is
+24 um wider than it must be and the side strips gain that room. Below each
+partition column 86.4 um hold top logic.
+
+The gaps between row groups were added after the first global route, which
+overflowed by 6,232 tracks, 4,767 of them on M6 over the bank row. The macros
+block M1 to M4, so only M6 crosses the row from west to east, and the
+overflow sat at the 0.96 um seams between row groups. A gap of 5.28 um lets
+M2 and M4 through as well (see the run record *Top global route*).
 
 Partitions
 ~~~~~~~~~~
@@ -244,9 +322,9 @@ Keep-out and port clocks
 
 The line synthesizer's keep-out is a hard placement blockage of a sixth of the
 die width by a fifth of its height on the south edge, starting at the center
-line and extending east (90.4 x 56.6 um at present). Rows under it are cut so
-that no tap lands there. The sixteen rate-clock pins are in a 43.2 um band of
-the south edge just west of the keep-out, and the cells of ``u_clkmux0`` to
+line and extending east (90.4 x 72.6 um). Rows under it are cut so that no
+tap lands there. The sixteen rate-clock pins are in a 43.2 um band of the
+south edge just west of the keep-out, and the cells of ``u_clkmux0`` to
 ``u_clkmux7`` are fenced into the area above those pins, up to the top of
 the keep-out.
 
@@ -258,8 +336,8 @@ Each bank is four columns of four ``fakeregfile_128x64``, one column per
 64-bit slice and one macro per row group from the south. The macro pins are
 all on the west edge in R0, so the columns are paired: the even column is
 mirrored (MY) and faces the odd column in R0 across a 9.72 um decode channel,
-and the backs of neighbouring pairs abut. Row groups are stacked at 34.56 um,
-which leaves a gap that the 2.16 um macro halo removes from the rows.
+and the backs of neighbouring pairs abut. Row groups are stacked at 38.88 um,
+so that 5.28 um of rows and free M2 and M4 tracks lie between them.
 
 .. list-table::
    :header-rows: 1
@@ -268,29 +346,27 @@ which leaves a gap that the 2.16 um macro halo removes from the rows.
      - place
      - orientation
    * - 64 ``fakeregfile_128x64`` (banks)
-     - one row of 16 columns, 211.5 um wide and 137.3 um high, over the keep-out
+     - one row of 16 columns, 211.5 um wide and 150.2 um high, over the keep-out
      - MY for slices 0 and 2, R0 for 1 and 3
    * - 4 ``fakeram7_256x32`` (``slot_link``)
-     - two at each end of the bank row, 10.8 um from it
+     - two at each end of the bank row, 10.8 um from it, stacked down from its north end
      - pins toward the banks (MY west, R0 east)
    * - 24 ``fakeram7_256x32`` (``conn_table``, ``queue_state``, ``calendar``)
-     - rows along the north edge, in that order from the west, in pairs facing 6.48 um channels
+     - two rows along the north edge, each with a share of every kind in that order from the west, in pairs facing 6.48 um channels
      - MY and R0 in turn
 
-The ``queue_state`` macros are in the middle of the table row, so the queue
-engines are placed between the two ends of the bank row, where the slot links
-are. With ``queue_state`` at the east end, the engines went east too and the
-paths to the western slot links missed by 30 ps.
+Every row of tables holds four ``queue_state`` macros in its middle, so the
+queue engines are placed between the two ends of the bank row. The slot links
+stand at the north end of the bank row, nearest the tables. The queue engines
+read ``queue_state`` and write a slot link in the same cycle, and with the
+links at the south end these paths missed by 130 ps after the clock tree.
 
 The macros are classified by master and by name. A bank macro takes its bank,
 row group and slice from the first three numbers after ``bank`` in its
 instance name, and a table macro its index from the first number after its
 kind, or else the last number in its name. The check fails if the 64 bank
-positions are not all distinct.
-
-Standard cells are left to the placer. The crossbars and arbiters are not
-fenced into the band north of the banks, and at present the write crossbar and
-``port_in`` spread over the bank channels and the area south of the banks.
+positions are not all distinct. Standard cells are left to the placer, at a
+target density of 0.60.
 
 Pins
 ~~~~
@@ -331,7 +407,12 @@ Power grid
      - vertical
      - 0.12
      - 10.8
-     - straps, joined to the SRAM supply pins on M4
+     - straps
+   * - M5 over each SRAM
+     - vertical
+     - 0.12
+     - 2.88
+     - straps of the macro grid, joined to the SRAM supply pins on M4 and to M6
    * - M6
      - horizontal
      - 0.288
@@ -353,22 +434,24 @@ Power grid
      - 43.2
      - power only, the supply pins of the top
 
-The vias from M6 to M7 are given a cut pitch of 0.078 um and those from M8 to
-M9 0.114 um, because the default via arrays break the V6 spacing rule and the
-wire check on M8 and M9. The platform gives M8 and M9 no resistance, so the
-flow sets them to 8.4e-3 and 8.9e-3, in the units of the platform's RC
-script, before timing. Signals are routed on M2 to M7, and M8 and
-M9 carry nothing but supply.
+An SRAM is 8.36 um wide and can fall between the core's M5 straps, which left
+one bank macro without a connection in the first grid of this floorplan, so
+every SRAM has straps of its own. The vias from M6 to M7 are given a cut pitch
+of 0.078 um and those from M8 to M9 0.114 um, because the default via arrays
+break the V6 spacing rule and the wire check on M8 and M9. The platform gives
+M8 and M9 no resistance, so the flow sets them to 8.4e-3 and 8.9e-3, in the
+units of the platform's RC script, before timing.
 
 Scan
 ~~~~
 
 The top's own flops are swapped as in the partition. The registers of the
 clock multiplexers have asynchronous resets and stay plain, as do the reset
-synchronizers. The eight top chains are shared over the trees by their flop
-counts. The ``pclk`` tree has too few flops for a chain of its own, so it
-joins the shortest chain behind a lockup latch (``DLLx1``) clocked by the last
-flop before it.
+synchronizers. The ``pclk`` tree has a chain of its own, and the other seven
+chains share the core_clk flops, so no chain crosses between trees and none
+needs a lockup latch. A shared chain behind a lockup latch had left a
+core_clk to ``pclk`` path into the first ``pclk`` flop, which the functional
+modes time (-432.7 ps).
 
 .. list-table::
    :header-rows: 1
@@ -376,15 +459,87 @@ flop before it.
    * - chains
      - tree
      - flops each
-   * - 0 to 5, 7
+   * - 0 to 6
      - ``core_clk``
-     - 2713 to 2714
-   * - 6
-     - ``core_clk``, then ``pclk`` behind the lockup latch
-     - 2805
+     - 3093 to 3094
+   * - 7
+     - ``pclk``
+     - 92
 
 The chains of the partitions stay inside them, on ``scan_in[8+4N+k]`` and
 ``scan_out[8+4N+k]``.
+
+Clock trees
+~~~~~~~~~~~
+
+The top's trees use the partition's buffers and a skew limit of 60 ps. The
+92 SRAMs are taken off the clock before the tree is built, because the tree
+builder would otherwise put them on a macro tree of their own. Afterwards
+each SRAM gets a ``BUFx16f`` leaf of its own, hung from the net that feeds
+the register leaf nearest its pins, so it arrives with the registers. An SRAM
+clock pin loads 25 fF, as much as 50 flops, so a smaller buffer would make
+the SRAMs late. The partitions' core_clk pins are sinks with the insertion of
+their timing views, so the tree delivers them that much earlier than the
+top's registers. The port clocks run from the multiplexers to the partitions'
+``port_clk`` pins, and the tree delays the multiplexers' own registers to
+arrive with the partitions' registers.
+
+.. list-table:: core_clk across both levels after routing, mode otu4 (ps)
+   :header-rows: 1
+
+   * - corner
+     - top registers
+     - SRAM pins
+     - partition pins
+     - flat
+     - flat skew
+   * - SS
+     - 308.3 to 350.0
+     - 314.6 to 357.3
+     - 170.3 to 194.5
+     - 308.3 to 361.7
+     - 53.4
+   * - TT
+     - 241.5 to 277.3
+     - 248.6 to 282.3
+     - 136.1 to 155.1
+     - 241.5 to 282.3
+     - 40.9
+   * - FF
+     - 206.7 to 240.6
+     - 214.4 to 244.3
+     - 118.2 to 134.5
+     - 206.7 to 244.3
+     - 37.6
+
+The flat figure adds the partition's own insertion at the same corner (155.7
+to 167.2 ps at SS) to the arrival at its pin. The budget is 650 ps of
+insertion and 120 ps of skew. These top figures are on estimated wires,
+because extraction refuses the routed top while it has shorts.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7. Global routing keeps 20% of M2 to M5 for
+detailed routing, and 10% of M6 and M7, which carry the long runs over the
+macros. Repairs after the tree see modes ``otu4`` and ``scan`` at SS and FF.
+The top repairs hold without a margin, since any margin buys thousands of
+buffers on scan inputs, and it repairs slew and capacitance limits after the
+tree only. The scan constraints bound ``scan_en`` into the 100G clock gates
+by 1144.8 ps, less than the port's own input delay of 3200 ps, so repair
+sessions leave that one check out. The timing reports read the constraints
+unchanged.
+
+Every SRAM is placed with its west-edge pins halfway between two M5 tracks.
+The pins are 24 nm squares on M4, 76 nm from the macro's M4 obstruction. Off
+that phase the router reached them with jogs on M4 and left thousands of
+spacing violations at the bank pins. The bank pair pitch is therefore
+26.448 um and the table channel 6.504 um, both multiples of the 48 nm track
+pitch with the partner macro in phase.
+
+The global routes keep a residue of 125 tracks of overflow at the pin
+edges of the bank macros, one to five a gcell. Detailed routing starts when
+the residue is at most 400 tracks and is judged by its own violations.
 
 Flow
 ----
@@ -413,20 +568,42 @@ Flow
    * - 6_detail_place
      - ``detail_place.tcl``
      - port buffers, repair, detailed placement
+   * - 7_clock_tree
+     - ``clock_tree.tcl``
+     - clock trees, constraints read again, repair of limits, setup and hold
+   * - 8_global_route
+     - ``global_route.tcl``
+     - global route, repair of setup and hold, global route again
+   * - 9_detail_route
+     - ``detail_route.tcl``
+     - detailed route, if the global routes overflow no more than allowed
+   * - final
+     - ``final.tcl``
+     - fillers, ``final.odb``, ``final.def`` and ``final.v``
+   * - GDS
+     - ``merge_gds.py``
+     - ``final.gds`` from the DEF and the cells' GDS, in KLayout
    * - timing
      - ``timing.tcl``
-     - WNS and TNS per mode and clock
+     - slack of one mode at one corner, clock trees
    * - views (partition)
      - ``views.tcl``
-     - abstract and placed timing view
+     - abstract and one timing view per corner
 
-Each stage writes ``<stage>.odb`` and ``<stage>.def`` into ``build/pnr/<level>/``
-and its log into ``logs/``. ``reports/`` holds the scan swap and chain lists,
-the timing summary of each mode (``timing_<mode>.tsv``) with its worst paths
-(``timing_<mode>.rpt``), and the stage times. Timing is at SS with ideal
-clocks (``clock_tree_built`` is 0), the derates of 5% (10% on the SRAMs) and
-the uncertainties of the SDC. The goal is a WNS within 5% of the period of
-every clock in every mode, which is -37 ps for ``core_clk``.
+Each stage writes ``<stage>.odb`` and ``<stage>.def`` into
+``build/pnr/<level>/`` and its log into ``logs/``. The stages up to 6 time at
+SS alone with ideal clocks. From the tree on, the repairs see modes ``otu4``
+and ``scan`` at SS and FF as four scenes, and each timing report loads one
+mode and one corner, as sign-off does: SS and FF after the tree and the
+global route, SS, TT and FF after routing, where the layout is extracted with
+the platform's rules and its via resistance. ``reports/`` holds
+``timing_<stage>_<mode>_<corner>.tsv`` with the setup and hold WNS and TNS of
+each clock and ``.rpt`` with the worst paths, ``clock_tree_*.tsv`` with the
+insertion and skew of the registers of each clock, at the top
+``clock_flat_*.tsv`` with the latency across both levels, ``stage_*.tsv`` with
+cells and utilization, the congestion reports of the global route, the
+router's violations and ``summary.txt`` with all of it. The goal is a WNS
+within 5% of the period after placement and zero slack from the tree on.
 
 ``scripts/check_floorplan.tcl`` reads the placed DEF of a level and the
 level's settings and checks them against the targets below. Each failed
@@ -453,7 +630,7 @@ cannot run.
    * - macros_inside
      - macros inside the die and apart
    * - partitions
-     - order, R0 and MY, port N+4 facing port N, channels at most 12 um
+     - order, R0 and MY, port N+4 facing port N, channels at most 12 um between partitions, to the north edge and to the side edges, and cells in the part of a column below the partitions where that is wider than a channel
    * - keepout
      - a sixth by a fifth of the die on the south edge, east of center, empty
    * - clock_muxes
@@ -465,77 +642,100 @@ cannot run.
    * - chains
      - each chain from ``scan_in[k]`` to ``scan_out[k]``, on its tree or behind a lockup latch, not ending on a synchronizer, and every scan flop on exactly one chain
 
-Placed results
---------------
+Results
+-------
 
-.. list-table::
+.. list-table:: Layout figures
+   :header-rows: 1
+
+   * - figure
+     - ``osux_port``
+     - ``osux_top``
+   * - die (um)
+     - 111.888 x 58.320
+     - 542.592 x 362.880
+   * - cells after placement
+     - 17,507 (63.3%)
+     - 175,740 (19.2%)
+   * - cells after routing, without fillers
+     - 19,837 (67.2%)
+     - 186,595 (20.8%)
+   * - global route overflow after repair (tracks)
+     - 0
+     - 125
+   * - router violations
+     - 0
+     - 277
+   * - layout time on 8 threads, floorplan to fillers
+     - 80 s
+     - 10.5 min
+
+Utilization is the share of the core outside macros and the keep-out.
+
+.. list-table:: Worst slack after routing (ps); the partition extracted, the top on estimated wires
    :header-rows: 1
 
    * - level
      - mode
      - clock
-     - period (ps)
-     - WNS (ps)
-     - TNS (ps)
+     - setup SS
+     - setup TT
+     - hold TT
+     - hold FF
    * - osux_port
-     - otu4, otu2
+     - otu4
      - core_clk
-     - 740.7
-     - 118.6
-     - 0
+     - 70.5
+     - 123.1
+     - 12.9
+     - 5.3
    * - osux_port
      - otu4
      - otu4_clk
-     - 1144.8
-     - 314.3
-     - 0
-   * - osux_port
-     - otu2
-     - otu2_clk
-     - 11953
-     - 6506.2
-     - 0
+     - 280.7
+     - 409.9
+     - 18.2
+     - 2.4
    * - osux_port
      - scan
      - scan_clk
-     - 8000
-     - 3554.3
-     - 0
+     - 3709.1
+     - 3965.3
+     - 12.9
+     - 5.3
    * - osux_top
-     - otu4, otu2
+     - otu4
      - core_clk
-     - 740.7
-     - -8.0
-     - -27.9
+     - -65.9
+     - 49.8
+     - 13.3
+     - 3.4
    * - osux_top
-     - otu4, otu2
+     - otu4
      - pclk
-     - 10000
-     - -432.7
-     - -432.7
+     - 3808.2
+     - 4110.2
+     - 30.8
+     - 15.9
    * - osux_top
-     - all
+     - otu4
      - otu4_clk_N
-     - 1144.8
-     - 324.1 or more
-     - 0
-   * - osux_top
-     - all
-     - otu2_clk_N
-     - 11953
-     - 5484.8 or more
-     - 0
+     - 185.9 or more
+     - 322.3 or more
+     - 52.6 or more
+     - 31.3 or more
    * - osux_top
      - scan
      - scan_clk
-     - 8000
-     - 1626.2
-     - 0
+     - 1751.6
+     - 2682.8
+     - 2.0
+     - -6.6
 
-The eight failing ``core_clk`` endpoints at the top are all in
-``u_slot_alloc`` (``at_limit`` and ``alloc_pointer``). Their paths start at the
-``u_lookup`` buffers and pass the round-robin pick, the refusal, the grant,
-the count adder and the limit compare in one cycle, about 26 gates. The only
-failing ``pclk`` path is the scan path from the lockup latch of chain 6 into
-the first ``pclk`` flop, which the functional constraints time as a
-``core_clk`` to ``pclk`` path.
+The partition's sign-off groups slack, electrical, placement, routing and clocks
+pass on this layout. The top's setup misses are on the single-cycle paths
+from ``queue_state`` through the queue engines into the slot links and in
+``u_slot_alloc``, 598 endpoints at SS with a TNS of -18.0 ns. In scan mode
+the ``path delay`` group also holds the ``scan_en`` bound into the 100G clock
+gates, which misses by 5.25 ns by construction of the constraints. The otu2
+mode reads the same as otu4 except for the longer port period.

@@ -45,6 +45,10 @@ cut layer the platform's resistance before it extracts.
      - not kept
      - 0.165 / 0.024
 
-The second run ended with ``SIGNOFF PARTIAL`` and all five groups passed.
+The second run ended with ``SIGNOFF PARTIAL`` and all five groups passed. A
+third run on the layout of the restructured global route stage (repairs
+outside an incremental route, then a second global route) passed all five
+groups again, with 71.4 ps of setup slack and 5.0 ps of hold slack. The flow's
+own report read the hold slack at FF as 2.4 ps, on the port clock.
 Each run took 6.5 to 7.5 minutes, most of it in the clocks group. The other
 sign-off groups (drc, lvs, power, ir, antenna and the rest) were not run.

@@ -475,7 +475,8 @@ if {$level eq "osux_top"} {
   }
 }
 
-# scan: the next scan input on a net, also behind buffers and inverters that repair put in
+# scan: the next scan input on a net, also behind buffers and inverters that repair put in; a chain
+# from a pin on the far edge took over 16 of them
 proc chain_successor {net {hops 0}} {
   set next {}
   foreach iterm [$net getITerms] {
@@ -486,7 +487,7 @@ proc chain_successor {net {hops 0}} {
       lappend next [list $inst QN]
     } elseif {[regexp {^DLL} $master] && $pin eq "D"} {
       lappend next [list $inst Q]
-    } elseif {$hops < 16 && $pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {$hops < 64 && $pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
       set output [pin_net $inst Y]
       if {$output ne "NULL"} {
         set next [concat $next [chain_successor $output [expr {$hops + 1}]]]
@@ -503,7 +504,7 @@ proc reaches_port {net port {hops 0}} {
       return 1
     }
   }
-  if {$hops >= 16} {
+  if {$hops >= 64} {
     return 0
   }
   foreach iterm [$net getITerms] {

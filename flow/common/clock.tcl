@@ -13,17 +13,21 @@ proc is_macro_pin {pin} {
   return [expr {$master ne "NULL" && [$master isBlock]}]
 }
 
-# {sinks mean_min mean_max skew early_min late_max} of one clock's registers, macros left out
+# {sinks mean_min mean_max skew early_min late_max} of one clock's registers, macros left out; a
+# falling-edge register counts from the clock's falling edge, which every clock here has at half
+# its period
 proc register_arrivals {clock} {
   set means {}
   set early_min 1e9
   set late_max -1e9
+  set fall_edge [expr {[get_property $clock period] / 2.0}]
   foreach {edge kind} {rise -rise_clock fall -fall_clock} {
+    set offset [expr {$edge eq "fall" ? $fall_edge : 0.0}]
     foreach pin [all_registers $kind $clock -edge_triggered -clock_pins] {
       if {[is_macro_pin $pin]} continue
       set arrival [pin_arrival $pin $edge]
       if {![llength $arrival]} continue
-      lassign $arrival mean early late
+      lassign [lmap value $arrival { expr {$value - $offset} }] mean early late
       lappend means $mean
       set early_min [expr {min($early_min, $early)}]
       set late_max [expr {max($late_max, $late)}]
@@ -174,9 +178,6 @@ proc partition_insertion {report clock} {
     }
   }
   close $channel
-  if {![llength $found]} {
-    error "$report has no clock $clock"
-  }
   return $found
 }
 
@@ -194,13 +195,15 @@ proc report_hierarchy_clock {file corner partition_reports clock_map} {
     }
     set groups {registers {} srams {} partitions {} flat {}}
     foreach pin [all_registers -rise_clock $clock -clock_pins] {
+      if {$name ni [lmap other [get_property $pin clocks] { get_name $other }]} continue
       set arrival [pin_arrival $pin rise]
       if {![llength $arrival]} continue
       set mean [lindex $arrival 0]
       set master [get_property [get_property $pin instance] ref_name]
       if {$master eq $::partition_master} {
-        if {$inner eq ""} continue
-        lassign [partition_insertion $partition_reports $inner] low high
+        set inner_range [expr {$inner eq "" ? {} : [partition_insertion $partition_reports $inner]}]
+        if {![llength $inner_range]} continue
+        lassign $inner_range low high
         dict lappend groups partitions $mean
         dict lappend groups flat [expr {$mean + $low}] [expr {$mean + $high}]
       } elseif {[is_macro_pin $pin]} {

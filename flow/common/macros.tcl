@@ -59,6 +59,14 @@ proc bank_position {name} {
   return [lrange $numbers 0 2]
 }
 
+# the smallest x from the given one at which a macro's west-edge pins, 0.012 um into the macro, sit at
+# the given offset on a grid of vertical tracks (pitch and offset in um)
+proc pin_aligned {x orient width pitch offset} {
+  set center [expr {$orient eq "MY" ? $x + $width - 0.012 : $x + 0.012}]
+  set steps [expr {ceil(($center - $offset) / $pitch - 1e-6)}]
+  return [expr {$x + $steps * $pitch + $offset - $center}]
+}
+
 proc place_at {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]

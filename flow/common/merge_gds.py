@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -14,7 +15,8 @@ if missing:
 technology = pya.Technology()
 technology.load(settings["tech_file"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = settings["lefs"].split()
+# the reader looks for relative LEF paths beside the DEF, so every path is made absolute
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in settings["lefs"].split()]
 
 layout = pya.Layout()
 layout.read(settings["def_file"], options)

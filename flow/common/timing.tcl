@@ -1,6 +1,5 @@
 # worst and total negative slack of one clock, and its failing endpoints
-proc clock_slack {clock delay} {
-  set name [get_name $clock]
+proc clock_slack {name delay} {
   set worst [find_timing_paths -path_group $name -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {![llength $worst]} {
     return {}
@@ -32,8 +31,8 @@ proc report_stage_timing {stage mode corner goal_share} {
     set name [get_name $clock]
     set period [get_property $clock period]
     set goal [expr {-$goal_share * $period}]
-    set setup [clock_slack $clock max]
-    set hold [clock_slack $clock min]
+    set setup [clock_slack $name max]
+    set hold [clock_slack $name min]
     set met yes
     if {![llength $setup] && ![llength $hold]} {
       set met untimed
@@ -61,7 +60,12 @@ proc report_stage_timing {stage mode corner goal_share} {
 proc stage_parasitics {stage} {
   if {[regexp {route|final} $stage] && ![regexp {global} $stage]} {
     set_cut_resistance
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    # extraction refuses a layout with shorts, and the timing is then read on estimated wires
+    if {[catch {extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules} message]} {
+      log_step "no extraction ($message), wires estimated from placement"
+      estimate_parasitics -placement
+      return
+    }
     set spef $::out_dir/$stage.spef
     write_spef $spef
     foreach corner $::corners {

@@ -6,7 +6,8 @@ set_wire_values
 restrict_cells
 estimate_parasitics -placement
 
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+# options of the tree builder that bound skew come from the make include
+clock_tree_synthesis -buf_list $clock_buffers {*}[setting PNR_CTS_ARGS]
 
 # port budgets count from the mean register arrival once the tree stands
 set clock_tree_built 1

@@ -52,7 +52,6 @@ proc macro_libs {corner} { return {} }
 set repair_corners {ss ff}
 set repair_modes {otu4 scan}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set clock_max_skew 40
 
 # flat timing reads hold inside a partition 4 to 6 ps worse than alone; 10 ps doubled the hold buffers
 set hold_margin 5
@@ -63,3 +62,4 @@ set slew_margin 20
 # routing: pairs of layers and the share of their capacity kept back for detailed routing
 set routing_adjustment {M2-M6 0.25}
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set overflow_allowed 0

@@ -9,7 +9,8 @@ restrict_cells
 estimate_parasitics -placement
 
 set sram_clocks [detach_sram_clocks [sram_masters]]
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+# options of the tree builder that bound skew come from the make include
+clock_tree_synthesis -buf_list $clock_buffers {*}[setting PNR_CTS_ARGS]
 attach_sram_clocks $sram_clocks $sram_clock_buffer
 detailed_placement
 

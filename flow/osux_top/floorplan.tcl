@@ -22,9 +22,9 @@ set table_width [expr {[$table getWidth] / 1000.0}]
 set table_height [expr {[$table getHeight] / 1000.0}]
 
 # the middle holds the banks over the keep-out, the crossbar band and the tables
-set pair_width [expr {2 * $bank_width + $decode_channel}]
+set pair_width [snap_up [expr {2 * $bank_width + $decode_channel}] $pin_track]
 set row_width [expr {$bank_count * $bank_columns / 2 * $pair_width}]
-set table_pair_width [expr {2 * $table_width + $table_channel}]
+set table_pair_width [snap_up [expr {2 * $table_width + $table_channel}] $pin_track]
 set table_count 0
 foreach kind $table_kinds {
   incr table_count [llength [instances_matching $table_master $kind]]
@@ -96,7 +96,7 @@ cut_rows_in $keepout
 log_step [format "keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
 
 # banks in a row over the keep-out; columns in pairs whose pin edges face a decode channel
-set row_x [snap [expr {($die_width - $row_width) / 2}] $width_step]
+set row_x [pin_aligned [snap [expr {($die_width - $row_width) / 2}] $width_step] MY $bank_width $pin_track $pin_track_offset]
 set bank_y [snap_up [expr {[lindex $keepout 3] + $bank_lift}] $height_step]
 foreach inst [instances_of $bank_master] {
   lassign [bank_position [$inst getName]] index group column
@@ -107,7 +107,7 @@ foreach inst [instances_of $bank_master] {
     set x [expr {$x + $bank_width + $decode_channel}]
     set orient R0
   }
-  place_at $inst $x [expr {$bank_y + $group * $group_pitch}] $orient
+  place_at $inst [pin_aligned $x $orient $bank_width $pin_track $pin_track_offset] [expr {$bank_y + $group * $group_pitch}] $orient
 }
 
 # Slot links beside the north end of the row, pins toward the banks. There they are nearest the
@@ -119,9 +119,11 @@ set bank_top [expr {$bank_y + ($bank_groups - 1) * $group_pitch + $bank_height}]
 foreach inst $links position {0 1 2 3} {
   set y [snap_down [expr {$bank_top - $table_height - ($position % 2) * $link_pitch}] $height_step]
   if {$position < 2} {
-    place_at $inst [snap [expr {$row_x - $link_gap - $table_width}] $width_step] $y MY
+    set x [pin_aligned [snap [expr {$row_x - $link_gap - $table_width}] $width_step] MY $table_width $pin_track $pin_track_offset]
+    place_at $inst $x $y MY
   } else {
-    place_at $inst [snap_up [expr {$row_x + $row_width + $link_gap}] $width_step] $y R0
+    set x [pin_aligned [snap_up [expr {$row_x + $row_width + $link_gap}] $width_step] R0 $table_width $pin_track $pin_track_offset]
+    place_at $inst $x $y R0
   }
 }
 
@@ -140,7 +142,7 @@ for {set row 0} {$row < $table_rows} {incr row} {
   }
 }
 set per_row [expr {int(ceil(double([llength $tables]) / $table_rows))}]
-set table_x [snap [expr {($die_width - $per_row / 2 * $table_pair_width) / 2}] $width_step]
+set table_x [pin_aligned [snap [expr {($die_width - $per_row / 2 * $table_pair_width) / 2}] $width_step] MY $table_width $pin_track $pin_track_offset]
 set at 0
 foreach inst $tables {
   set row [expr {$at / $per_row}]
@@ -152,7 +154,7 @@ foreach inst $tables {
     set orient R0
   }
   set y [snap_down [expr {$die_height - $gap - ($row + 1) * $table_height - $row * $table_row_gap}] $height_step]
-  place_at $inst $x $y $orient
+  place_at $inst [pin_aligned $x $orient $table_width $pin_track $pin_track_offset] $y $orient
   incr at
 }
 

@@ -13,7 +13,9 @@ stage_parasitics $stage
 report_stage_timing $stage $mode $corner [expr {$clock_tree_built ? 0.0 : 0.05}]
 if {$clock_tree_built} {
   report_clock_tree $report_dir/clock_tree_${stage}_${mode}_$corner.tsv $corner
+  # the partition's port clock is named by the mode
+  set port_clock [dict get {otu4 otu4_clk otu2 otu2_clk scan scan_clk} $mode]
   set partition_report [file dirname $out_dir]/osux_port/reports/clock_tree_final_${mode}_$corner.tsv
   report_hierarchy_clock $report_dir/clock_flat_${stage}_${mode}_$corner.tsv $corner $partition_report \
-    {core_clk core_clk otu4_clk_* otu4_clk otu2_clk_* otu2_clk scan_clk scan_clk}
+    [list core_clk core_clk otu4_clk_* $port_clock otu2_clk_* $port_clock scan_clk scan_clk]
 }

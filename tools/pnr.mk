@@ -24,6 +24,11 @@ PNR_CORNERS_8_global_route := ss ff
 PNR_CORNERS_final := ss tt ff
 PNR_TIMED_STAGES := 6_detail_place 7_clock_tree 8_global_route final
 
+# the tree builder spends skew on timing unless its own -max_skew bounds it, within the 40 ps of the
+# partition's core_clk and the 120 ps of the top's
+PNR_CTS_ARGS_osux_port ?= -max_skew 40
+PNR_CTS_ARGS_osux_top ?= -max_skew 60
+
 PNR_CELL_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 PNR_CELL_GDS := $(foreach tag,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 PNR_PORT_VIEWS := $(PNR_BUILD)/osux_port/views/osux_port.lef $(foreach corner,ss tt ff,$(PNR_BUILD)/osux_port/views/osux_port_$(corner).lib)
@@ -34,7 +39,7 @@ define pnr_run
 	@mkdir -p $(PNR_BUILD)/$(1)/reports $(PNR_BUILD)/$(1)/logs
 	@cd $(PNR_ROOT) && start=$$(date +%s.%N) && \
 	  PNR_DESIGN=$(1) PNR_OUT=$(PNR_BUILD)/$(1) PNR_THREADS=$(PNR_THREADS) PNR_SDC_DIR=$(PNR_SDC_DIR) \
-	  PNR_SYNTH_DIR=$(PNR_SYNTH)/$(1) PNR_PARTITION_VIEWS=$(PNR_BUILD)/osux_port/views $(4) \
+	  PNR_SYNTH_DIR=$(PNR_SYNTH)/$(1) PNR_PARTITION_VIEWS=$(PNR_BUILD)/osux_port/views PNR_CTS_ARGS="$(PNR_CTS_ARGS_$(1))" $(4) \
 	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_BUILD)/$(1)/logs/$(2).log flow/$(1)/$(3).tcl \
 	    > $(PNR_BUILD)/$(1)/logs/$(2).out 2>&1 || { tail -20 $(PNR_BUILD)/$(1)/logs/$(2).log; exit 1; } ; \
 	  end=$$(date +%s.%N) && \

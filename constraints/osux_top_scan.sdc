@@ -77,8 +77,10 @@ set_false_path -hold -from [get_clocks otu4_clk_*] -to $otu2_side
 # test enables of the rate-clock gates
 set otu4_gates [get_pins u_clkmux*/u_gate_otu4/u_icg/SE]
 set otu2_gates [get_pins u_clkmux*/u_gate_otu2/u_icg/SE]
-# the scan multiplexers deselect these gates, so scan_en reaches them as an asynchronous input, bounded by the 100G period
-set_max_delay -ignore_clock_latency $otu4_period -from [get_ports scan_en] -to $otu4_gates
+# The scan multiplexers deselect these gates, so scan_en reaches them as an asynchronous input. It is
+# bounded by the scan period, as at the 10G gates, because its own input delay is 3200 ps and a bound of
+# one 100G period could never be met.
+set_max_delay -ignore_clock_latency $scan_period -from [get_ports scan_en] -to $otu4_gates
 # no hold check on an asynchronous input to a deselected gate
 set_false_path -hold -from [get_ports scan_en] -to $otu4_gates
 # the same for the 10G gates, bounded by the scan period

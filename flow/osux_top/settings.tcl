@@ -109,15 +109,6 @@ set slew_margin 20
 set routing_adjustment {M2-M5 0.20 M6-M7 0.10}
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# The scan constraints bound scan_en into the 100G clock gates by 1144.8 ps, less than the 3200 ps input
-# delay of the port alone, so no repair can meet that check. Repair sessions leave it out, and the
-# timing reports, which read the constraints unchanged, still show it.
-proc repair_exceptions {mode} {
-  if {$mode eq "scan"} {
-    set_false_path -setup -from [get_ports scan_en] -to [get_pins u_clkmux*/u_gate_otu4/u_icg/SE]
-  }
-}
-
 # The global routes keep a residue at the pin edges of the bank macros, one to five tracks a gcell and
 # 60 to 330 in all, which five placements and layer settings did not remove. Detailed routing is judged
 # by its own violations there.

@@ -9,7 +9,7 @@ include tools/pnr.mk
 SIGNOFF ?= signoff
 LEVELS := osux_port osux_top
 
-.PHONY: all model sim bench mutants early check equiv ci signoff clean
+.PHONY: all model sim bench mutants early check bad-inputs equiv ci signoff clean
 
 all: synth pnr
 
@@ -34,6 +34,10 @@ early: pnr-early-osux_port pnr-early-osux_top
 
 # floorplan and scan targets on the placed layouts
 check: pnr-check
+
+# each own check once on an input that must fail it
+bad-inputs:
+	scripts/bad_inputs.sh
 
 # equivalence of each level's netlist with its rtl; a level listed in
 # signoff/pending as equiv_LEVEL is reported and left out

@@ -47,6 +47,48 @@ modes = ["scan"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 
+# crossings, as the specification's sections Clocks, Resets and Register access describe
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_bridge.ack", "u_apb_regs.u_bridge.req", "u_clkmux*.u_otu*_sync.q"]
+reason = "the register bridge's four-phase request and acknowledge, and each clock multiplexer's gate enable on its way to the other rate's side and to the core's status, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clkmux*.u_otu*_rst_sync.stage*_q", "u_core_rst_sync.stage1_q", "u_core_rst_sync.stage2_q"]
+reason = "outside pin; asserts asynchronously and is released through a synchronizer in each clock it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_rst_sync.stage1_q", "u_apb_rst_sync.stage2_q"]
+reason = "outside pin; asserts asynchronously and is released through the APB clock's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_bridge.p_write", "u_apb_regs.u_bridge.p_wdata", "u_apb_regs.u_bridge.p_strb", "u_apb_regs.u_bridge.p_addr", "u_apb_regs.u_bridge.resp_err", "u_apb_regs.u_bridge.resp_rdata"]
+to = ["u_apb_regs.u_bridge.acc_write", "u_apb_regs.u_bridge.acc_wdata", "u_apb_regs.u_bridge.acc_strb", "u_apb_regs.u_bridge.acc_addr", "u_apb_regs.u_bridge.pslverr", "u_apb_regs.u_bridge.prdata"]
+reason = "register access payload and response, held from the request or acknowledge until the synchronized handshake shows the other side has taken them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.u_core_regs.rate_sel", "u_clkmux*.otu*_stopped"]
+to = ["u_clkmux*.u_otu*_sync.stage*", "u_clkmux*.u_otu*_sync.stage*_q"]
+reason = "each side's enable request is the AND of the rate select and the other side's stop status; the select is held 96 core cycles after a change and the status changes only once the other gate has closed, so the request changes once a switch and the two-flop synchronizer takes it; the bench's rate_switch run and the multiplexer's phase assertion test it"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "line_rst_n_*"]
+to = ["u_port*.core_rst_n", "u_port*.line_rst_n"]
+reason = "outside reset pins passed straight to the partitions, whose own reset synchronizers release them in each partition clock (the partition's own sign-off checks those)"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan shift data into the partitions' chains; in scan mode scan_clk clocks every flop on both levels and the SDC times the pins against it, and in the functional modes scan_en is low, so the scan inputs of the flops are not selected"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_from_ns"

@@ -73,3 +73,32 @@ vt-share: $(SYNTH_DIR)/osux_port/osux_port.v $(SYNTH_DIR)/osux_top/osux_top.v
 	mkdir -p build/vt
 	scripts/check_vt_share.py $(word 1,$^) --report build/vt/osux_port.txt
 	scripts/check_vt_share.py $(word 2,$^) --report build/vt/osux_top.txt
+
+# netlist simulations: scan shift through every chain, and the rate switch at the clock multiplexers
+.PHONY: scan-sim scan-sim-bad mux-sim mux-sim-sdf mux-sim-bad
+SIM_PORT_NETLIST ?= build/pnr/osux_port/final.v
+SIM_TOP_NETLIST ?= build/pnr/osux_top/final.v
+SIM_PORT_REPORT ?= build/pnr/osux_port/reports/scan_chains.tsv
+SIM_TOP_REPORT ?= build/pnr/osux_top/reports/scan_chains.tsv
+SIM_TOP_ODB ?= build/pnr/osux_top/final.odb
+SIM_TOP_SDF ?= build/mux_sim/sdf/osux_top_otu4_tt.sdf
+
+scan-sim:
+	scripts/scan_sim/run_scan_sim.sh port port $(SIM_PORT_NETLIST) "" $(SIM_PORT_REPORT)
+	scripts/scan_sim/run_scan_sim.sh top top $(SIM_PORT_NETLIST) $(SIM_TOP_NETLIST) $(SIM_TOP_REPORT)
+
+scan-sim-bad:
+	scripts/scan_sim/run_bad_inputs.sh $(SIM_PORT_NETLIST) $(SIM_TOP_NETLIST)
+
+mux-sim:
+	scripts/mux_sim/run_mux_sim.sh zero_delay $(SIM_TOP_NETLIST) stub
+
+$(SIM_TOP_SDF): $(SIM_TOP_ODB) scripts/mux_sim/write_sdf.tcl
+	mkdir -p $(@D)
+	PNR_DESIGN=osux_top PNR_OUT=$(@D) SDF_ODB=$< SDF_FILE=$@ tools/netlist_sim.sh sdf scripts/mux_sim/write_sdf.tcl $(@D)/write_sdf.log
+
+mux-sim-sdf: $(SIM_TOP_SDF)
+	scripts/mux_sim/run_mux_sim.sh sdf_max $(SIM_TOP_NETLIST) stub $(SIM_TOP_SDF)
+
+mux-sim-bad:
+	scripts/mux_sim/run_bad_inputs.sh $(SIM_TOP_NETLIST)

@@ -5,6 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/flat.mk
 
 SIGNOFF ?= signoff
 LEVELS := osux_port osux_top

@@ -74,34 +74,69 @@ $(SYNTH_DIR)/depth%/osux_port/osux_port.v: $(SYNTH_DIR)/depth%/osux_pkg.sv $(SYN
 	$(MAKE) -f tools/tools.mk --no-print-directory $@ SYNTH_DIR=$(SYNTH_DIR)/depth$* SYNTH_PACKAGE=$<
 
 # equivalence of each netlist with its rtl
-EQ_THREADS ?= 4
-EQ_WALL_S ?= 3600
+EQ_THREADS ?= 3
+EQ_JOBS ?= 3
+EQ_WALL_S ?= 1800
+EQ_DIR ?= build/eq
+EQ_PROVE = python3 tools/eqcheck/prove.py
 
-comma := ,
-empty :=
-space := $(empty) $(empty)
+# The top is proved through a netlist of the same rtl whose units keep their
+# borders: each unit and the shell against the rtl, then that netlist against
+# the flat one gate by gate.
+EQ_UNITS ?= port_in lookup cal_sched port_out slot_alloc queue_mgr write_arb write_xbar \
+  buffer_bank read_arb read_xbar apb_regs
+EQ_UNITS_SYNTH = $(EQ_DIR)/units-synth/osux_top/osux_top.v
+EQ_UNITS_NETLIST ?= $(EQ_UNITS_SYNTH)
+EQ_UNITS_DIR ?= $(EQ_DIR)/top-units
 
-# The checker refuses paths through the build link and inputs in its own
-# folder, so each job runs in the real folder with its inputs in in/.
-define EQ_JOB
-	rm -rf $(1)/eq
-	mkdir -p $(1)/eq/in
-	gatesyn ref --top $(2) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(4)) --ignore-assertions \
-	  --findings $(1)/eq/in/ref.findings -o $(1)/eq/in/ref.v $(5) >$(1)/eq/ref.log 2>&1
-	cp $(1)/$(2).v $(1)/eq/in/
-	cp -r $(1)/stages $(1)/eq/in/stages
-	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))|" \
-	  -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" tools/eqcheck/$(2).yaml >$(1)/eq/job.yaml
-	cd $$(realpath $(1)/eq) && eqcheck --config job.yaml >run.log 2>&1 || { tail -n 5 run.log; exit 1; }
-	grep -h 'Verdict' $(1)/eq/run.log
-endef
+EQ_PORT_NETLIST ?= $(SYNTH_DIR)/osux_port/osux_port.v
+EQ_TOP_NETLIST ?= $(SYNTH_DIR)/osux_top/osux_top.v
+EQ_PORT_ROUTED ?= build/pnr/osux_port/final.v
+EQ_TOP_ROUTED ?= build/pnr/osux_top/final.v
 
-.PHONY: eqcheck eqcheck-port eqcheck-top
+EQ_PORT_ARGS = --top osux_port --libs $(SYNTH_LIBS) --rtl $(SYNTH_PORT_RTL) --threads $(EQ_THREADS) --wall $(EQ_WALL_S)
+EQ_GATES_ARGS = --top osux_top --golden $(EQ_UNITS_NETLIST) --boxes $(EQ_UNITS_DIR)/boxes.v \
+  --libs $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) --threads $(EQ_THREADS) --wall $(EQ_WALL_S)
 
-eqcheck: eqcheck-port eqcheck-top
+.PHONY: eqcheck eqcheck-port eqcheck-top equiv-port equiv-top equiv-top-units equiv-routed equiv-routed-port equiv-routed-top
 
-eqcheck-port: $(SYNTH_DIR)/osux_port/osux_port.v tools/eqcheck/osux_port.yaml
-	$(call EQ_JOB,$(SYNTH_DIR)/osux_port,osux_port,$(SYNTH_LIBS),,$(SYNTH_PORT_RTL))
+# the first two names are those that the Makefile calls
+eqcheck: equiv-port equiv-top
+eqcheck-port: equiv-port
+eqcheck-top: equiv-top
 
-eqcheck-top: $(SYNTH_DIR)/osux_top/osux_top.v tools/eqcheck/osux_top.yaml
-	$(call EQ_JOB,$(SYNTH_DIR)/osux_top,osux_top,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),osux_port,$(SYNTH_TOP_RTL))
+equiv-port:
+	$(EQ_PROVE) rtl --dir $(EQ_DIR)/port --netlist $(EQ_PORT_NETLIST) $(EQ_PORT_ARGS)
+
+equiv-top: $(EQ_UNITS_DIR)/proved
+	$(EQ_PROVE) gates --dir $(EQ_DIR)/top-gates --name "osux_top against the units netlist" \
+	  --netlist $(EQ_TOP_NETLIST) $(EQ_GATES_ARGS)
+
+equiv-top-units: $(EQ_UNITS_DIR)/proved
+
+equiv-routed: equiv-routed-port equiv-routed-top
+
+equiv-routed-port:
+	$(EQ_PROVE) rtl --dir $(EQ_DIR)/routed-port --netlist $(EQ_PORT_ROUTED) --remove-port scan_out $(EQ_PORT_ARGS)
+
+equiv-routed-top: $(EQ_UNITS_DIR)/proved
+	$(EQ_PROVE) gates --dir $(EQ_DIR)/routed-top --name "routed osux_top against the units netlist" \
+	  --netlist $(EQ_TOP_ROUTED) --remove-port scan_out $(EQ_GATES_ARGS)
+
+# the mark stays only while every unit and the shell are proved
+$(EQ_UNITS_DIR)/proved: $(EQ_UNITS_NETLIST) tools/eqcheck/prove.py tools/eqcheck/split_units.py tools/eqcheck/netlist_copy.py
+	rm -f $@
+	$(EQ_PROVE) units --dir $(EQ_UNITS_DIR) --netlist $(EQ_UNITS_NETLIST) --units $(EQ_UNITS) --blackbox osux_port \
+	  --top osux_top --libs $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) --rtl $(SYNTH_TOP_RTL) \
+	  --jobs $(EQ_JOBS) --threads 1 --wall $(EQ_WALL_S)
+	touch $@
+
+# same script and options as synth-top, with the units kept in place
+$(EQ_UNITS_SYNTH): $(SYNTH_TOP_RTL) $(SYNTH_TOP_SDC) $(SYNTH_BLOCK_LIBS) tools/synth.tcl tools/eqcheck/synth_units.tcl tools/tools.mk
+	@test -n "$(SYNTH_LIBS)" || { echo "no ASAP7 Liberty under $(SYNTH_LIB_DIR)"; exit 1; }
+	mkdir -p $(@D)
+	SYNTH_TOP=osux_top SYNTH_OUT=$(@D) SYNTH_RTL="$(SYNTH_TOP_RTL)" SYNTH_SDC=$(SYNTH_TOP_SDC) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS) $(SYNTH_BLOCK_LIBS)" SYNTH_BLACKBOXES=osux_port \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(EQ_THREADS) SYNTH_SLVT_LIMIT=$(SYNTH_SLVT_LIMIT) EQ_UNITS="$(EQ_UNITS)" \
+	gatesyn $(SYNTH_TOP_GUESS) --run-record $(@D)/run.json tools/eqcheck/synth_units.tcl >$(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }

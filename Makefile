@@ -40,16 +40,10 @@ check: pnr-check
 bad-inputs:
 	scripts/bad_inputs.sh
 
-# equivalence of each level's netlist with its rtl; a level listed in
-# signoff/pending as equiv_LEVEL is reported and left out
+# equivalence of each level's synthesized netlist with its rtl, and of the routed partition; the routed
+# top (equiv-routed-top) needs the top's layout, which CI does not build
 equiv:
-	@for level in osux_port osux_top; do \
-	  if grep -q "^equiv_$$level " signoff/pending; then \
-	    echo "NOT RUN equiv_$$level: listed in signoff/pending"; \
-	  else \
-	    $(MAKE) --no-print-directory eqcheck-$${level#osux_} || exit 1; \
-	  fi; \
-	done
+	$(MAKE) --no-print-directory equiv-port equiv-top equiv-routed-port
 
 ci:
 	.ci/run

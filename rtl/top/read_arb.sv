@@ -43,6 +43,8 @@ module read_arb
   logic [NUM_BANKS-1:0]                sel_valid;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] selected;
 
+  logic [NUM_PORTS-1:0][8:0] request_row;
+
   logic [NUM_PORTS-1:0][1:0] grant_bank;
   logic [NUM_PORTS-1:0]      grant_sof;
   logic [NUM_PORTS-1:0][7:0] grant_tpn;
@@ -127,12 +129,21 @@ module read_arb
   end
 
   // bank read pins in the grant cycle
+  // The row is taken from the request cycle's registered address, so that
+  // the macros see only flops and a one-hot select. The scheduler holds its
+  // address through the grant cycle, so the row is the same.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_PORTS; e++) begin
+      request_row[e] <= rd_addr[e][10:2];
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_rd_en[b] = sel_valid[b];
       bank_rd_row[b] = '0;
       for (int e = 0; e < NUM_PORTS; e++) begin
-        bank_rd_row[b] = bank_rd_row[b] | (rd_addr[e][10:2] & {9{selected[b][e]}});
+        bank_rd_row[b] = bank_rd_row[b] | (request_row[e] & {9{selected[b][e]}});
       end
     end
   end

@@ -484,26 +484,35 @@ comparisons of the urgencies, so it uses the urgencies of the previous cycle,
 which keeps the choice inside one cycle at the slow corner. Among tied ports a
 round-robin pointer decides, and only a win out of a tie moves it, so that one
 more urgent port does not starve the tied ones. As on the write side, an
-egress port's request is ignored in its own grant cycle.
+egress port's request is ignored in its own grant cycle. Every request's row
+is registered in its request cycle, and in the grant cycle the bank's read
+address is selected from those registers by the registered grant, so that the
+macros see no logic but a one-hot select.
 
 Enqueue
 ~~~~~~~
 
 When the last sixth of a frame has been granted, port_in requests an enqueue
 of (egress, queue, slot, new TPN) from the queue engine of the egress port.
-The engine accepts one request per operation, round robin over the ports; a
-port holds its request until accepted and does not start its next frame's
-enqueue before. An ig_abort after allocation sends the slot to the engine as a
-discard, which frees it.
+The engine accepts one request at a time into a one-entry stage, round robin
+over the ports, and acknowledges it in the cycle after it is chosen; a port
+holds its request until acknowledged and does not start its next frame's
+enqueue before. The stage takes the request's data in the acknowledge cycle,
+through a registered one-hot select, and the engine can start the enqueue in
+that same cycle. An ig_abort after allocation sends the slot to the engine as
+a discard, which frees it.
 
 Queue engines
 ~~~~~~~~~~~~~
 
 Each egress port e has one engine that owns ``queue_state[e]`` (256 queues,
 one ``fakeram7_256x32`` behind ``sram_1p_256x32``). An entry is nonempty,
-head[8:0], head_tpn[7:0] and tail[8:0]. The four ``slot_link`` macros hold one
-entry per slot (slot s in macro s mod 4 at index s div 4): next[8:0] and
-next_tpn[7:0], the TPN of the frame that the link points to.
+head[8:0], head_tpn[7:0], tail[8:0] and base_high[4:0], which is bits [10:6]
+of the head's base address 6 x head. The four ``slot_link`` macros hold one
+entry per slot (slot s in macro s mod 4 at index s div 4): next[8:0],
+next_tpn[7:0], the TPN of the frame that the link points to, and
+base_high[4:0] of next. The upper base bits are computed once, when a frame is
+enqueued, so that the dequeue answer needs only a 4-bit add after the macro.
 
 The engine executes one operation at a time, from start to its last write,
 so no operation can see state that another operation is about to change. The
@@ -538,6 +547,12 @@ operations are:
 
 A dequeue answers in the third cycle after its request (queue_state read,
 register), so the calendar path has a fixed latency when the engine is idle.
+The answer is loaded straight from the macro's read data. Every other
+decision on the read data is taken a cycle later from a registered copy, and
+the queue_state pins and the slot_link request leave the engine from flops.
+An operation's last queue_state write goes out in the cycle after it, in
+which the next operation can only set up a read, and done is signalled in
+that cycle.
 A slot_link access waits for its macro's arbiter, which grants one of the
 eight engines each cycle, round robin; read data returns in the cycle after
 the grant. The scheduler frees a dequeued slot only after both its last read
@@ -547,8 +562,9 @@ head, and a slot is linked only while it is in a queue, the single-operation
 engine needs no forwarding. The ordering rules were model-checked before the
 RTL was written (see Model checking).
 
-Operation cost at an idle link arbiter: dequeue about 6 cycles, enqueue 4.
-At 100G an egress port needs one dequeue and one enqueue every 18.55 cycles;
+Operation cost at an idle link arbiter: dequeue 4 cycles, or 6 when it reads
+a link, and enqueue 3, or 4 when it writes a link. At 100G an egress port
+needs one dequeue and one enqueue every 18.55 cycles;
 two ingress ports at full rate into one egress need three operations, about
 14 cycles.
 
@@ -599,10 +615,15 @@ seeds of eight. An assertion in ``cal_sched`` checks the bound for every
 position whose engine and read requests met no wait, and was seen to fail
 with the pins four cycles late.
 
-An enqueue takes three cycles, because it writes queue_state in the cycle
-its read returns. ``cal_sched`` raises ``deq_soon`` a cycle before a dequeue,
-which stops an engine from starting an enqueue that would delay it. Without
-both, dequeues waited behind enqueues and 100G egress ports sent idle OSUs.
+An enqueue takes three cycles, because its write goes out in the first cycle
+of the next operation. ``cal_sched`` raises ``deq_soon`` a cycle before a
+dequeue, which stops an engine from starting an enqueue that would delay it,
+and an enqueue that has only read when ``deq_soon`` rises gives way and
+starts again from the stage. Without these, dequeues waited behind enqueues
+and 100G egress ports sent idle OSUs. Enqueues also follow each other every
+three cycles, because eight ports that end frames together at one egress
+port must all be acknowledged within a frame time; at four cycles each,
+ingress crossing buffers overflowed in the bench's align run.
 
 Model checking
 --------------
@@ -625,9 +646,9 @@ deliberately broken variants, each of which must be caught.
        free list; a message that a state does not expect is an error
    * - queue_engine.m
      - 2 ports, 2 queues, 4 slots, 2 TPNs and one competing engine
-     - 438,838
-     - one engine cycle by cycle with its queue_state and slot_link tables and
-       nondeterministic link-arbiter waits
+     - 889,328
+     - one engine cycle by cycle with its request stage, its queue_state and
+       slot_link tables and nondeterministic link-arbiter waits
 
 Both check in every state that each slot has exactly one owner (the free
 list, a writer, a request in flight, one queue position, the scheduler or an
@@ -689,11 +710,12 @@ Memories
    * - fakeram7_256x32
      - 8
      - queue_state[e]
-     - nonempty [26], head [25:17], head_tpn [16:9], tail [8:0]
+     - base_high [31:27], nonempty [26], head [25:17], head_tpn [16:9],
+       tail [8:0]
    * - fakeram7_256x32
      - 4
      - slot_link, 85 entries used in each
-     - next [16:8], next_tpn [7:0]
+     - base_high [21:17], next [16:8], next_tpn [7:0]
 
 The fakeram7_256x32 has no write mask, so every write replaces a whole entry.
 The wrappers have their own models, since the kit's fakeregfile model has

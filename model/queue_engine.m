@@ -85,6 +85,10 @@ var
   writer: array [port_t] of writer_t;
   port_request: array [port_t] of request_t;
 
+  -- the engine's one-entry stage; a port is acknowledged when its request
+  -- moves there
+  stage: request_t;
+
   engine: engine_t;
   queue_state: array [queue_t] of entry_t;
   slot_link: array [slot_t] of link_t;
@@ -255,19 +259,11 @@ begin
        | engine.state = SWEEP_LINK_WAIT;
 end;
 
-function port_pending(): boolean;
-begin
-  return exists p: port_t do port_request[p].kind != REQUEST_NONE endexists;
-end;
-
 -- only a choice that changes the cycle is offered, to keep duplicate edges out
 function choice_allowed(granted: boolean; pick: port_t): boolean;
 begin
   if granted & !link_wait() then
     return false;
-  end;
-  if engine.state = ENGINE_IDLE & !dequeue_request.valid & port_pending() then
-    return port_request[pick].kind != REQUEST_NONE;
   end;
   return pick = 0;
 end;
@@ -282,18 +278,18 @@ begin
     undefine dequeue_request.queue;
     engine.state := DEQUEUE_READ;
 
-  elsif port_request[pick].kind != REQUEST_NONE then
-    f := port_request[pick].frame;
-    if port_request[pick].kind = REQUEST_DISCARD | !egress_open then
+  elsif stage.kind != REQUEST_NONE then
+    f := stage.frame;
+    if stage.kind = REQUEST_DISCARD | !egress_open then
       release_slot(f.slot);
     else
-      engine.queue := port_request[pick].queue;
+      engine.queue := stage.queue;
       engine.frame := f;
       engine.state := ENQUEUE_READ;
     end;
-    port_request[pick].kind := REQUEST_NONE;
-    undefine port_request[pick].frame;
-    undefine port_request[pick].queue;
+    stage.kind := REQUEST_NONE;
+    undefine stage.frame;
+    undefine stage.queue;
 
   elsif sweep_next < NUM_QUEUES then
     engine.queue := sweep_next;
@@ -442,6 +438,9 @@ begin
       found := found + 1;
     end;
   end;
+  if stage.kind != REQUEST_NONE & stage.frame.slot = s then
+    found := found + 1;
+  end;
   if (engine.state = ENQUEUE_READ | engine.state = ENQUEUE_LINK_WAIT) & engine.frame.slot = s then
     found := found + 1;
   end;
@@ -520,6 +519,9 @@ begin
     undefine port_request[p].frame;
     undefine port_request[p].queue;
   end;
+  stage.kind := REQUEST_NONE;
+  undefine stage.frame;
+  undefine stage.queue;
 
   engine.state := ENGINE_IDLE;
   undefine engine.queue;
@@ -592,6 +594,18 @@ ruleset p: port_t do
     writer[p].writing := false;
     undefine writer[p].frame;
     undefine writer[p].queue;
+  end;
+end;
+
+ruleset p: port_t do
+  rule "stage takes request"
+    stage.kind = REQUEST_NONE & port_request[p].kind != REQUEST_NONE
+  ==>
+  begin
+    stage := port_request[p];
+    port_request[p].kind := REQUEST_NONE;
+    undefine port_request[p].frame;
+    undefine port_request[p].queue;
   end;
 end;
 
@@ -695,4 +709,5 @@ invariant "tables hold the queues when no operation is on them"
 liveness "every frame can drain"
   (forall s: slot_t do free[s] endforall)
   & (forall p: port_t do !writer[p].writing & port_request[p].kind = REQUEST_NONE endforall)
+  & stage.kind = REQUEST_NONE
   & engine.state = ENGINE_IDLE & !scheduler.holding & egress_open;

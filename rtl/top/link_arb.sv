@@ -6,7 +6,7 @@ module link_arb
   input  logic [NUM_PORTS-1:0]       req,
   input  logic [NUM_PORTS-1:0]       write,
   input  logic [NUM_PORTS-1:0][6:0]  index,
-  input  logic [NUM_PORTS-1:0][16:0] wdata,
+  input  logic [NUM_PORTS-1:0][21:0] wdata,
   output logic [NUM_PORTS-1:0]       gnt,
   output logic                       ram_ce,
   output logic                       ram_we,
@@ -49,6 +49,6 @@ module link_arb
   assign ram_ce = req != '0;
   assign ram_we = write[winner];
   assign ram_addr = {1'b0, index[winner]};
-  assign ram_wdata = {15'd0, wdata[winner]};
+  assign ram_wdata = {10'd0, wdata[winner]};
 
 endmodule

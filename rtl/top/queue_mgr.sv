@@ -40,9 +40,9 @@ module queue_mgr
   logic [NUM_PORTS-1:0]                link_req;
   logic [NUM_PORTS-1:0]                link_write;
   logic [NUM_PORTS-1:0][8:0]           link_slot;
-  logic [NUM_PORTS-1:0][16:0]          link_wdata;
+  logic [NUM_PORTS-1:0][21:0]          link_wdata;
   logic [NUM_PORTS-1:0]                link_gnt;
-  logic [NUM_PORTS-1:0][16:0]          link_rdata;
+  logic [NUM_PORTS-1:0][21:0]          link_rdata;
   logic [NUM_PORTS-1:0][1:0]           link_macro;
   logic [NUM_PORTS-1:0][6:0]           link_index;
 
@@ -65,7 +65,15 @@ module queue_mgr
     end
   end
 
-  assign init_done = &engine_init_done;
+  // one flop drives the ports' ready enables and the register bridge, far
+  // from the engines
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_done <= 1'b0;
+    end else begin
+      init_done <= &engine_init_done;
+    end
+  end
 
   // slot link requests by macro
   // A link sits in macro slot mod 4. Its read data is taken from the macro
@@ -80,7 +88,7 @@ module queue_mgr
     end
     for (int e = 0; e < NUM_PORTS; e++) begin
       link_index[e] = link_slot[e][8:2];
-      link_rdata[e] = macro_rdata[link_macro[e]][16:0];
+      link_rdata[e] = macro_rdata[link_macro[e]][21:0];
     end
   end
 

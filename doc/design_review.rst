@@ -92,7 +92,9 @@ names the test or run that covers the finding.
      - Each queue engine executes one operation at a time, from its first
        read to its last write, so no operation reads state that another is
        about to change, and the scheduler frees a slot only after the engine
-       has finished its dequeue.
+       has finished its dequeue. A last write lands in the cycle in which the
+       next operation sets up its first read, and an enqueue that gives way
+       to a dequeue has written nothing.
      - Murphi models of the protocol and of the engine; bench run ``queue``
    * - DR-8
      - Case analysis that held the selected clock gate's enable at 1 left

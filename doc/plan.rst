@@ -494,13 +494,14 @@ Enqueue
 
 When the last sixth of a frame has been granted, port_in requests an enqueue
 of (egress, queue, slot, new TPN) from the queue engine of the egress port.
-The engine accepts one request at a time into a one-entry stage, round robin
-over the ports, and acknowledges it in the cycle after it is chosen; a port
-holds its request until acknowledged and does not start its next frame's
-enqueue before. The stage takes the request's data in the acknowledge cycle,
-through a registered one-hot select, and the engine can start the enqueue in
-that same cycle. An ig_abort after allocation sends the slot to the engine as
-a discard, which frees it.
+The engine registers the requests, chooses one at a time for a one-entry
+stage, round robin over the ports, and acknowledges it in the cycle after it
+is chosen, two cycles after the request; a port holds its request until
+acknowledged and does not start its next frame's enqueue before. The stage
+takes the request's data in the acknowledge cycle, through a registered
+one-hot select, and the engine can start the enqueue in that same cycle. An
+ig_abort after allocation sends the slot to the engine as a discard, which
+frees it.
 
 Queue engines
 ~~~~~~~~~~~~~

@@ -14,41 +14,45 @@ module link_arb
   output logic [31:0]                ram_wdata
 );
 
-  logic [2:0]           pointer;
+  logic [NUM_PORTS-1:0] after_last;
   logic [NUM_PORTS-1:0] ahead;
   logic [NUM_PORTS-1:0] eligible;
-  logic [2:0]           winner;
+  logic [NUM_PORTS-1:0] after_winner;
+  logic                 found;
 
   // round robin over the engines, granted in the request cycle
+  // The engines after the last winner are kept as a mask, and the grant is
+  // one-hot, so that no index is encoded or decoded between the engines'
+  // request flops and the macro pins.
   always_comb begin
-    for (int e = 0; e < NUM_PORTS; e++) begin
-      ahead[e] = req[e] & (3'(e) >= pointer);
-    end
+    ahead = req & after_last;
     eligible = (ahead != '0) ? ahead : req;
-    winner = 3'd0;
-    for (int e = NUM_PORTS - 1; e >= 0; e--) begin
-      if (eligible[e]) begin
-        winner = 3'(e);
-      end
+    found = 1'b0;
+    for (int e = 0; e < NUM_PORTS; e++) begin
+      gnt[e] = eligible[e] & ~found;
+      after_winner[e] = found;
+      found = found | eligible[e];
     end
-  end
-
-  always_comb begin
-    gnt = '0;
-    gnt[winner] = req != '0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= 3'd0;
+      after_last <= '1;
     end else if (req != '0) begin
-      pointer <= winner + 3'd1;
+      after_last <= after_winner & ~gnt;
+    end
+  end
+
+  always_comb begin
+    ram_we = (write & gnt) != '0;
+    ram_addr = '0;
+    ram_wdata = '0;
+    for (int e = 0; e < NUM_PORTS; e++) begin
+      ram_addr[6:0] = ram_addr[6:0] | (index[e] & {7{gnt[e]}});
+      ram_wdata[21:0] = ram_wdata[21:0] | (wdata[e] & {22{gnt[e]}});
     end
   end
 
   assign ram_ce = req != '0;
-  assign ram_we = write[winner];
-  assign ram_addr = {1'b0, index[winner]};
-  assign ram_wdata = {10'd0, wdata[winner]};
 
 endmodule

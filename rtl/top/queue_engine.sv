@@ -108,17 +108,23 @@ module queue_engine
   logic [7:0]           offer_queue;
   logic [8:0]           offer_slot;
   logic [7:0]           offer_tpn;
+  logic [NUM_PORTS-1:0] requested;
+  logic [NUM_PORTS-1:0] ack_before;
   logic [NUM_PORTS-1:0] eligible;
   logic [NUM_PORTS-1:0] ahead;
   logic [NUM_PORTS-1:0] first;
-  logic [2:0]           pointer;
-  logic [2:0]           winner;
+  logic [NUM_PORTS-1:0] after_last;
+  logic [NUM_PORTS-1:0] after_winner;
+  logic [NUM_PORTS-1:0] winner;
+  logic                 found;
   logic                 choose;
   logic                 enq_waiting;
 
   logic        qs_ce;
   logic        qs_we;
   logic [7:0]  qs_addr;
+  logic [7:0]  deq_addr;
+  logic        read_deq_addr;
   entry_t      qs_wdata;
   logic        write_link;
   entry_t      qs_wd_pin;
@@ -133,11 +139,17 @@ module queue_engine
                        head_tpn: next_link.next_tpn, tail: tail}
                    : qs_wdata;
 
+  // The scheduler's queue number is taken into a flop of its own in every
+  // cycle, because it comes from the calendar macro late in the cycle.
+  always_ff @(posedge clk) begin
+    deq_addr <= deq_queue;
+  end
+
   sram_1p_256x32 u_queue_state (
     .clk   (clk),
     .ce    (qs_ce),
     .we    (qs_we),
-    .addr  (qs_addr),
+    .addr  (read_deq_addr ? deq_addr : qs_addr),
     .wdata (qs_wd_pin),
     .rdata (qs_rdata)
   );
@@ -160,24 +172,23 @@ module queue_engine
     end
   end
 
-  // enqueue requests, round robin into a one-entry stage
+  // enqueue requests, registered, then round robin into a one-entry stage
   // The port is acknowledged when it is chosen, and its data is taken a cycle
-  // later through a one-hot select. The stage holds the request until the
+  // later through a one-hot select. A port drops its request the cycle after
+  // the acknowledge, so the registered requests of two cycles are masked. The stage holds the request until the
   // enqueue commits or the discard starts, so that an enqueue that has only
   // read can give way to a dequeue and start again. The next request is
   // chosen in the commit cycle, so that enqueues follow each other every
   // three cycles.
   always_comb begin
-    eligible = enq_req & ~enq_ack;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      ahead[p] = eligible[p] & (3'(p) >= pointer);
-    end
+    eligible = requested & ~enq_ack & ~ack_before;
+    ahead = eligible & after_last;
     first = (ahead != '0) ? ahead : eligible;
-    winner = 3'd0;
-    for (int p = NUM_PORTS - 1; p >= 0; p--) begin
-      if (first[p]) begin
-        winner = 3'(p);
-      end
+    found = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      winner[p] = first[p] & ~found;
+      after_winner[p] = found;
+      found = found | first[p];
     end
   end
 
@@ -186,17 +197,21 @@ module queue_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      requested <= '0;
+      ack_before <= '0;
       enq_ack <= '0;
       choosing <= 1'b0;
       chosen <= '0;
-      pointer <= 3'd0;
+      after_last <= '1;
     end else begin
+      requested <= enq_req;
+      ack_before <= enq_ack;
       enq_ack <= '0;
       choosing <= choose;
       if (choose) begin
-        enq_ack[winner] <= 1'b1;
-        chosen <= NUM_PORTS'(1) << winner;
-        pointer <= winner + 3'd1;
+        enq_ack <= winner;
+        chosen <= winner;
+        after_last <= after_winner;
       end
     end
   end
@@ -258,6 +273,7 @@ module queue_engine
       qs_ce <= 1'b0;
       qs_we <= 1'b0;
       write_link <= 1'b0;
+      read_deq_addr <= 1'b0;
     end else begin
       deq_ack <= 1'b0;
       deq_done <= 1'b0;
@@ -265,6 +281,7 @@ module queue_engine
       qs_ce <= 1'b0;
       qs_we <= 1'b0;
       write_link <= 1'b0;
+      read_deq_addr <= 1'b0;
       if (line_reset) begin
         sweep_pending <= 1'b1;
       end
@@ -287,12 +304,13 @@ module queue_engine
         end
 
         IDLE: begin
-          qs_addr <= deq_req ? deq_queue : (offer_valid & ~deq_soon) ? offer_queue : index;
+          qs_addr <= (offer_valid & ~deq_soon) ? offer_queue : index;
           op_slot <= offer_slot;
           op_tpn <= offer_tpn;
           free_slot <= offer_slot;
           if (deq_req) begin
             qs_ce <= 1'b1;
+            read_deq_addr <= 1'b1;
             state <= DQ_READ;
           end else if (offer_valid & ~deq_soon) begin
             if (offer_discard | ~egress_open) begin
@@ -317,6 +335,7 @@ module queue_engine
         // dequeue
         // The answer is loaded straight from the read data.
         DQ_READ: begin
+          qs_addr <= deq_addr;
           state <= DQ_DATA;
         end
         DQ_DATA: begin

@@ -14,7 +14,7 @@ module lookup
   output logic [7:0]  dec_tpn,
 
   output logic        alloc_req,
-  output logic [2:0]  alloc_egress,
+  output logic [NUM_PORTS-1:0] alloc_egress,
   input  logic        alloc_done,
   input  logic        alloc_ok,
   input  logic [8:0]  alloc_slot,
@@ -53,8 +53,13 @@ module lookup
   logic [1:0]  wr_ptr;
   logic [1:0]  rd_ptr;
   logic [2:0]  count;
+  logic [2:0]  count_next;
+  entry_t      fresh;
   entry_t      head;
   logic        head_present;
+  logic        head_single;
+  logic        take_fresh;
+  entry_t      head_next;
   logic        miss;
   logic        push;
   logic        pop;
@@ -96,11 +101,20 @@ module lookup
   end
 
   // entries waiting for a slot
+  // The head is a register of its own beside the queue, loaded with the
+  // entry behind it or with the new one, so that the slot request and its
+  // one-hot egress leave from flops. The request stays up in the cycle of its
+  // answer, in which the allocator ignores it.
   assign push = lookup_q;
-  assign head = fifo[rd_ptr];
-  assign head_present = count != 3'd0;
   assign miss = head_present & ~head.valid;
   assign pop = miss | alloc_done;
+  assign count_next = count + 3'(push) - 3'(pop);
+  assign fresh = '{valid:       ram_rdata[31],
+                   egress:      ram_rdata[18:16],
+                   queue_index: ram_rdata[15:8],
+                   tpn:         ram_rdata[7:0]};
+  assign take_fresh = pop ? head_single : ~head_present;
+  assign head_next = take_fresh ? fresh : pop ? fifo[rd_ptr + 2'd1] : head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,28 +122,32 @@ module lookup
       wr_ptr <= 2'd0;
       rd_ptr <= 2'd0;
       count <= 3'd0;
+      head_present <= 1'b0;
+      head_single <= 1'b0;
+      alloc_req <= 1'b0;
     end else begin
       lookup_q <= lk_req;
       wr_ptr <= wr_ptr + 2'(push);
       rd_ptr <= rd_ptr + 2'(pop);
-      count <= count + 3'(push) - 3'(pop);
+      count <= count_next;
+      head_present <= count_next != 3'd0;
+      head_single <= count_next == 3'd1;
+      alloc_req <= (push | ~take_fresh) & head_next.valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo[wr_ptr] <= '{valid:       ram_rdata[31],
-                        egress:      ram_rdata[18:16],
-                        queue_index: ram_rdata[15:8],
-                        tpn:         ram_rdata[7:0]};
+      fifo[wr_ptr] <= fresh;
     end
   end
 
-  // slot request
-  // The request drops in the cycle of its registered answer, so that the
-  // allocator never serves one frame twice.
-  assign alloc_req = head_present & head.valid & ~alloc_done;
-  assign alloc_egress = head.egress;
+  always_ff @(posedge clk) begin
+    if (push | ~take_fresh) begin
+      head <= head_next;
+      alloc_egress <= NUM_PORTS'(1) << head_next.egress;
+    end
+  end
 
   // decision
   always_ff @(posedge clk) begin

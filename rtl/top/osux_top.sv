@@ -158,7 +158,7 @@ module osux_top
   logic [NUM_PORTS-1:0]        ev_abort;
 
   logic [NUM_PORTS-1:0]        alloc_req;
-  logic [NUM_PORTS-1:0][2:0]   alloc_egress;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] alloc_egress;
   logic [NUM_PORTS-1:0]        alloc_done;
   logic                        alloc_ok;
   logic [8:0]                  alloc_slot;

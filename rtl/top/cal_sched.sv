@@ -56,10 +56,23 @@ module cal_sched
   } state_t;
 
   state_t      state;
+  state_t      state_next;
+  logic        in_take;
+  logic        in_entry;
+  logic        in_dequeue;
+  logic        in_read;
   logic        credit_in;
   logic [4:0]  credits;
   logic [7:0]  position;
   logic [7:0]  take_position;
+  logic [7:0]  position_next;
+  logic [7:0]  position_taken;
+  logic [7:0]  position_kept;
+  logic [7:0]  cal_last_q;
+  logic        credits_ready;
+  logic        enabled;
+  logic [4:0]  credits_kept;
+  logic        take_possible;
   logic        last_grant;
   logic        take;
   logic        idle;
@@ -75,10 +88,14 @@ module cal_sched
 
   logic [7:0]  entry_queue;
   logic [2:0]  sixth;
+  logic        sixth_last;
   logic [10:0] read_addr;
   logic [7:0]  read_tpn;
   logic [8:0]  slot;
   logic        done_seen;
+  logic        done_seen_next;
+  logic        retire_valid_next;
+  logic        retire_done_next;
   logic        empty_done_due;
   logic        frame_done;
   logic        retire_valid;
@@ -90,40 +107,63 @@ module cal_sched
   logic        latency_waited;
 
   // position
-  // A position past a lowered CAL_LAST wraps to 0 at once.
-  assign take_position = (position > cal_last) ? 8'd0 : position;
-  assign last_grant = (state == READ) & rd_gnt & (sixth == LAST_SIXTH);
-  assign take = ((state == TAKE) | last_grant) & egress_open & port_enable
-              & (credits >= FRAME_CREDITS);
+  // The credit test, CAL_LAST and the wrapped position come from registers,
+  // so that a take is a few gates behind its inputs.
+  assign last_grant = in_read & rd_gnt & sixth_last;
+  assign take = credits_ready & egress_open & port_enable & (in_take | last_grant) & ~tbl_go;
+
+  // A position past a lowered CAL_LAST wraps to 0 at once. Both outcomes
+  // of a take are formed ahead, so that the take only selects.
+  assign position_taken = (take_position == cal_last_q) ? 8'd0 : take_position + 8'd1;
+  assign position_kept = egress_open ? position : 8'd0;
+  assign position_next = take ? position_taken : position_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= 8'd0;
-    end else if (!egress_open) begin
-      position <= 8'd0;
-    end else if (take) begin
-      position <= (take_position == cal_last) ? 8'd0 : take_position + 8'd1;
+      take_position <= 8'd0;
+    end else begin
+      position <= position_next;
+      if (take) begin
+        take_position <= (position_taken > cal_last) ? 8'd0 : position_taken;
+      end else begin
+        take_position <= (position_kept > cal_last) ? 8'd0 : position_kept;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    cal_last_q <= cal_last;
+  end
+
   // credits
+  assign credits_kept = credits + 5'(credit_in);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
       credits <= 5'(CREDITS);
+      credits_ready <= 1'b0;
+      enabled <= 1'b0;
     end else begin
       credit_in <= eg_credit;
-      credits <= credits - (take ? FRAME_CREDITS : 5'd0) + 5'(credit_in);
+      credits <= credits_kept - (take ? FRAME_CREDITS : 5'd0);
+      credits_ready <= take ? (credits_kept >= 2 * FRAME_CREDITS) : (credits_kept >= FRAME_CREDITS);
+      enabled <= egress_open & port_enable;
     end
   end
 
   assign rd_urgency = credits;
 
   // calendar
-  assign tbl_go = tbl_pending & ~take;
+  // The table window takes the macro only where the registered state allows
+  // no take, so the address select settles early. Just after the port is
+  // enabled, a waiting table access wins and the take waits a cycle.
+  assign take_possible = credits_ready & enabled & (in_take | (in_read & sixth_last));
+  assign tbl_go = tbl_pending & ~take_possible;
   assign ram_ce = take | tbl_go;
   assign ram_we = tbl_go & tbl_write;
-  assign ram_addr = take ? take_position : tbl_index;
+  assign ram_addr = tbl_go ? tbl_index : take_position;
 
   sram_1p_256x32 u_calendar (
     .clk   (clk),
@@ -155,43 +195,58 @@ module cal_sched
   // dequeue
   // deq_soon keeps the engine from starting an enqueue just before a
   // dequeue arrives, so that the dequeue rarely waits behind one.
-  assign deq_soon = take | ((state == READ) & (sixth == LAST_SIXTH) & rd_req);
-  assign deq_req = ((state == ENTRY) & ram_rdata[8]) | (state == DEQUEUE);
-  assign deq_queue = (state == ENTRY) ? ram_rdata[7:0] : entry_queue;
-  assign idle = ((state == ENTRY) & ~ram_rdata[8]) | ((state == DEQUEUE) & deq_ack & deq_empty);
-  assign frame = (state == DEQUEUE) & deq_ack & ~deq_empty;
+  assign deq_soon = take | (in_read & sixth_last & rd_req);
+  assign deq_req = (in_entry & ram_rdata[8]) | in_dequeue;
+  assign deq_queue = in_entry ? ram_rdata[7:0] : entry_queue;
+  assign idle = (in_entry & ~ram_rdata[8]) | (in_dequeue & deq_ack & deq_empty);
+  assign frame = in_dequeue & deq_ack & ~deq_empty;
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      TAKE: begin
+        if (take) begin
+          state_next = ENTRY;
+        end
+      end
+      ENTRY: begin
+        state_next = ram_rdata[8] ? DEQUEUE : TAKE;
+      end
+      DEQUEUE: begin
+        if (deq_ack) begin
+          state_next = deq_empty ? TAKE : READ;
+        end
+      end
+      default: begin
+        if (take) begin
+          state_next = ENTRY;
+        end else if (last_grant) begin
+          state_next = TAKE;
+        end
+      end
+    endcase
+  end
+
+  // The state is also kept one-hot, so that the read request and the
+  // calendar inputs select on a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= TAKE;
+      in_take <= 1'b1;
+      in_entry <= 1'b0;
+      in_dequeue <= 1'b0;
+      in_read <= 1'b0;
     end else begin
-      case (state)
-        TAKE: begin
-          if (take) begin
-            state <= ENTRY;
-          end
-        end
-        ENTRY: begin
-          state <= ram_rdata[8] ? DEQUEUE : TAKE;
-        end
-        DEQUEUE: begin
-          if (deq_ack) begin
-            state <= deq_empty ? TAKE : READ;
-          end
-        end
-        default: begin
-          if (take) begin
-            state <= ENTRY;
-          end else if (last_grant) begin
-            state <= TAKE;
-          end
-        end
-      endcase
+      state <= state_next;
+      in_take <= state_next == TAKE;
+      in_entry <= state_next == ENTRY;
+      in_dequeue <= state_next == DEQUEUE;
+      in_read <= state_next == READ;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == ENTRY) begin
+    if (in_entry) begin
       entry_queue <= ram_rdata[7:0];
     end
   end
@@ -215,11 +270,13 @@ module cal_sched
   // leaves room for bank waits within the 18.55 cycles of a 100G frame.
   // The last read waits while the previous frame's slot is still being
   // freed, so that one retire register is enough.
-  assign hold_last = (sixth == LAST_SIXTH) & retire_valid;
-  assign rd_req = frame | ((state == READ) & ~rd_gnt & ~hold_last);
-  assign rd_addr = frame ? deq_base : read_addr;
-  assign rd_sof = frame | (sixth == 3'd0);
-  assign rd_tpn = frame ? deq_tpn : read_tpn;
+  assign hold_last = sixth_last & retire_valid;
+  assign rd_req = frame | (in_read & ~rd_gnt & ~hold_last);
+  // The data select on the state alone, since no request or grant is out
+  // while the answer is awaited.
+  assign rd_addr = in_dequeue ? deq_base : read_addr;
+  assign rd_sof = in_dequeue | (sixth == 3'd0);
+  assign rd_tpn = in_dequeue ? deq_tpn : read_tpn;
 
   always_ff @(posedge clk) begin
     if (frame) begin
@@ -227,9 +284,11 @@ module cal_sched
       read_tpn <= deq_tpn;
       slot <= deq_slot;
       sixth <= 3'd0;
-    end else if ((state == READ) & rd_gnt) begin
+      sixth_last <= 1'b0;
+    end else if (in_read & rd_gnt) begin
       read_addr <= read_addr + 11'd1;
       sixth <= sixth + 3'd1;
+      sixth_last <= sixth == LAST_SIXTH - 3'd1;
     end
   end
 
@@ -241,33 +300,47 @@ module cal_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       empty_done_due <= 1'b0;
-    end else if ((state == DEQUEUE) & deq_ack) begin
+    end else if (in_dequeue & deq_ack) begin
       empty_done_due <= deq_empty;
     end else if (deq_done) begin
       empty_done_due <= 1'b0;
     end
   end
 
+  always_comb begin
+    done_seen_next = done_seen;
+    retire_valid_next = retire_valid;
+    retire_done_next = retire_done;
+    if (last_grant) begin
+      retire_valid_next = 1'b1;
+      retire_done_next = done_seen | frame_done;
+      done_seen_next = 1'b0;
+    end else begin
+      if (frame_done) begin
+        if (retire_valid & ~retire_done) begin
+          retire_done_next = 1'b1;
+        end else begin
+          done_seen_next = 1'b1;
+        end
+      end
+      if (free_ack) begin
+        retire_valid_next = 1'b0;
+      end
+    end
+  end
+
+  // free_req is a flop of its own, because it crosses to the allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_seen <= 1'b0;
       retire_valid <= 1'b0;
       retire_done <= 1'b0;
-    end else if (last_grant) begin
-      retire_valid <= 1'b1;
-      retire_done <= done_seen | frame_done;
-      done_seen <= 1'b0;
+      free_req <= 1'b0;
     end else begin
-      if (frame_done) begin
-        if (retire_valid & ~retire_done) begin
-          retire_done <= 1'b1;
-        end else begin
-          done_seen <= 1'b1;
-        end
-      end
-      if (free_ack) begin
-        retire_valid <= 1'b0;
-      end
+      done_seen <= done_seen_next;
+      retire_valid <= retire_valid_next;
+      retire_done <= retire_done_next;
+      free_req <= retire_valid_next & retire_done_next;
     end
   end
 
@@ -276,8 +349,6 @@ module cal_sched
       free_slot <= slot;
     end
   end
-
-  assign free_req = retire_valid & retire_done;
 
   // first-word latency
   // Counted from the calendar read in cycle P, and judged only for positions
@@ -298,8 +369,8 @@ module cal_sched
       if (idle | eg_first) begin
         latency_armed <= 1'b0;
       end
-      if (((state == DEQUEUE) & ~deq_ack & (latency >= 4'd4))
-          | ((state == READ) & rd_req & (sixth == 3'd0) & (latency >= 4'd5))) begin
+      if ((in_dequeue & ~deq_ack & (latency >= 4'd4))
+          | (in_read & rd_req & (sixth == 3'd0) & (latency >= 4'd5))) begin
         latency_waited <= 1'b1;
       end
     end
@@ -314,6 +385,6 @@ module cal_sched
   done_after_answer: assert property (@(posedge clk) disable iff (!rst_n)
     deq_ack |-> !empty_done_due);
   answer_when_asked: assert property (@(posedge clk) disable iff (!rst_n)
-    deq_ack |-> state == DEQUEUE);
+    deq_ack |-> in_dequeue);
 
 endmodule

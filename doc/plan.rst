@@ -450,15 +450,40 @@ registered rd_data is valid in cycle t+2.
 Allocation
 ~~~~~~~~~~
 
-The free slots are a 340-bit flop bitmap in four groups of 85 (group s mod 4),
-each with a precomputed lowest free candidate. ``slot_alloc`` serves at most
-one request each cycle, round robin over the ports, and refuses it when the
-egress is closed or its frame count has reached its slot limit (APB, 42 by
-default, so that the eight defaults fit in 340). A refused frame is dropped
-whole at the top and counted (``LIMIT_DROPS`` of its ingress port). Each
-frame count rises with an allocation and falls when the frame's slot is
-freed. ig_ready falls only for write-port contention or a full port_in
-buffer, never for lack of a slot.
+The free slots are a 340-bit flop bitmap in four groups of 85 (group s mod 4).
+A balanced tree finds the lowest free slot of each group, and its index is
+registered as the group's candidate. ``slot_alloc`` serves at most one request
+each cycle, round robin over the ports, and refuses it when the egress is
+closed or its frame count has reached its slot limit (APB, 42 by default, so
+that the eight defaults fit in 340). A refused frame is dropped whole at the
+top and counted (``LIMIT_DROPS`` of its ingress port). Each frame count rises
+with an allocation and falls when the frame's slot is freed. ig_ready falls
+only for write-port contention or a full port_in buffer, never for lack of a
+slot.
+
+Each lookup drives its request and a one-hot egress from flops. A request
+stays up in the cycle of its answer, in which the allocator ignores it.
+Everything else that the decision needs is registered in the allocator: the
+group candidates, the limit flag of each egress, and copies of each egress
+open flag and slot limit, which therefore act one cycle late. The grant is an
+AND-OR of the one-hot round-robin winner with each port's own refusal, and the
+round-robin pointer moves on with every choice, answered or not. A granted
+slot is cleared from the bitmap in the cycle after its grant, from registers,
+and the candidate search leaves it out in that cycle, so the slots are chosen
+as if it had been cleared at once. Without competing lookups, dec_valid
+reaches port_in four cycles after lk_req.
+
+The limit flag follows every grant and free at once. The distance between
+frame count and limit is kept in a register, its tests are formed for every
+outcome of the frees and the grant, and the grant of the cycle only selects
+between two of them. The frame count itself takes a grant one cycle late, so
+QUEUED can read one frame low for a cycle.
+
+Frees are served one from the schedulers and one from the engines each cycle,
+round robin. The winner is acknowledged in the next cycle, and its slot is
+read in that acknowledge cycle, so a requester must hold its slot unchanged
+until the acknowledge cycle has ended. The bitmap and the frame count show
+the free three cycles after the request.
 
 Write arbitration
 ~~~~~~~~~~~~~~~~~
@@ -564,6 +589,16 @@ finds its queue empty, sends one idle request (eg_sof and eg_idle). A
 dequeued frame's six sixths are requested from read_arb in order, one
 request outstanding at a time, so they return in order. The first carries
 eg_sof and the frame's new TPN.
+
+A take is decided from the grant of the last read, the open and enable
+inputs and a few local flops: the credit test, a one-hot copy of the state
+and a flag for the last sixth. The position with the CAL_LAST wrap applied is
+kept in a register that drives the calendar address, so a write of CAL_LAST
+acts one core cycle later. The table window uses the calendar only in cycles
+in which the registered state allows no take, which keeps the address select
+off the take. In the first cycle after the egress opens or the port is
+enabled, a waiting table access wins and the take follows a cycle later. The
+slot free request leaves from a flop of its own.
 
 First-word latency
 ~~~~~~~~~~~~~~~~~~

@@ -33,26 +33,43 @@ module port_in (
   // three queued sixths and the head make the four-entry buffer
   localparam int QUEUE_DEPTH = 3;
   localparam int DECISION_DEPTH = 4;
+  localparam int QUARTERS = 4;
   localparam logic [2:0] LAST_SIXTH = 3'd5;
+
+  logic         capture_valid;
+  logic         capture_sof;
+  logic         capture_abort;
+  logic [7:0]   capture_tpn;
+  logic [255:0] capture_data;
+  logic         ready_seen;
 
   logic       take;
   logic       push;
-  logic [2:0] push_index;
+  logic       push_first;
+  logic       push_last;
   logic       in_frame;
   logic [2:0] in_index;
 
-  logic [255:0] queue_data [QUEUE_DEPTH];
-  logic         queue_abort [QUEUE_DEPTH];
-  logic [2:0]   queue_index [QUEUE_DEPTH];
-  logic [1:0]   queue_write;
-  logic [1:0]   queue_read;
-  logic [1:0]   queue_count;
-  logic [1:0]   queue_next;
+  logic [255:0]                         queue_data [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]               queue_abort;
+  logic [QUEUE_DEPTH-1:0]               queue_first;
+  logic [QUEUE_DEPTH-1:0]               queue_last;
+  logic [QUEUE_DEPTH-1:0]               queue_write;
+  logic [QUEUE_DEPTH-1:0]               queue_write_next;
+  logic [QUEUE_DEPTH-1:0]               queue_open;
+  logic [QUARTERS-1:0][QUEUE_DEPTH-1:0] queue_read;
+  logic [1:0]                           queue_count;
+  logic [1:0]                           queue_next;
+  logic [255:0]                         queue_head_data;
+  logic                                 queue_head_abort;
+  logic                                 queue_head_first;
+  logic                                 queue_head_last;
 
   logic         head_valid;
   logic [255:0] head_data;
   logic         head_abort;
-  logic [2:0]   head_index;
+  logic         head_first;
+  logic         head_last;
 
   logic        decision_accept [DECISION_DEPTH];
   logic [8:0]  decision_slot [DECISION_DEPTH];
@@ -61,17 +78,28 @@ module port_in (
   logic [7:0]  decision_queue [DECISION_DEPTH];
   logic [7:0]  decision_tpn [DECISION_DEPTH];
   logic [1:0]  decision_write;
-  logic [1:0]  decision_read;
-  logic [1:0]  decision_after;
+  logic [DECISION_DEPTH-1:0] decision_now;
+  logic [DECISION_DEPTH-1:0] decision_following;
+  logic [DECISION_DEPTH-1:0] field_now;
+  logic [DECISION_DEPTH-1:0] field_following;
   logic [2:0]  decision_count;
   logic [2:0]  decision_kept;
 
+  logic        accept_now;
+  logic        accept_following;
+  logic [10:0] base_now;
+  logic [10:0] base_following;
+  logic [8:0]  slot_now;
+  logic [2:0]  egress_now;
+  logic [7:0]  queue_now;
+  logic [7:0]  tpn_now;
+
   logic head_decided;
-  logic head_accept;
   logic head_end;
   logic drop;
   logic pop;
   logic move;
+  logic head_load;
   logic frame_done;
   logic enq_load;
 
@@ -79,27 +107,52 @@ module port_in (
   logic        next_decided;
   logic        next_accept;
   logic        next_abort;
-  logic [2:0]  next_index;
-  logic [10:0] next_base;
+  logic        next_last;
   logic        request;
+  logic        hold;
+  logic [10:0] first_base;
+  logic [10:0] address_step;
+  logic [10:0] address_moved;
+  logic [10:0] address_held;
 
-  function automatic logic [1:0] queue_step(logic [1:0] position);
-    return (position == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : position + 2'd1;
+  function automatic logic [QUEUE_DEPTH-1:0] queue_step(logic [QUEUE_DEPTH-1:0] position);
+    return {position[QUEUE_DEPTH-2:0], position[QUEUE_DEPTH-1]};
   endfunction
 
+  // partition outputs
+  // Every ig_ pin goes straight into a flop with no enable, so that the wire
+  // from the partition has the whole top budget. A transfer is then handled
+  // one cycle later, from ready_seen, the ig_ready of the cycle captured.
+  always_ff @(posedge clk) begin
+    capture_valid <= ig_valid;
+    capture_sof <= ig_sof;
+    capture_abort <= ig_abort;
+    capture_tpn <= ig_tpn;
+    capture_data <= ig_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= ig_ready;
+    end
+  end
+
   // ingress transfers
-  assign take = ig_valid & ig_ready;
-  assign push = take & (in_frame | (ig_sof & ~ig_abort));
-  assign push_index = ig_sof ? 3'd0 : in_index;
+  assign take = capture_valid & ready_seen;
+  assign push = take & (in_frame | (capture_sof & ~capture_abort));
+  assign push_first = capture_sof;
+  assign push_last = ~capture_sof & (in_index == LAST_SIXTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
       in_index <= 3'd0;
     end else if (take) begin
-      if (ig_abort) begin
+      if (capture_abort) begin
         in_frame <= 1'b0;
-      end else if (ig_sof) begin
+      end else if (capture_sof) begin
         in_frame <= 1'b1;
         in_index <= 3'd1;
       end else if (in_frame) begin
@@ -114,63 +167,46 @@ module port_in (
       lk_req <= 1'b0;
       ev_abort <= 1'b0;
     end else begin
-      lk_req <= take & ig_sof & ~ig_abort;
-      ev_abort <= take & ig_abort;
+      lk_req <= take & capture_sof & ~capture_abort;
+      ev_abort <= take & capture_abort;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take & ig_sof) begin
-      lk_tpn <= ig_tpn;
+    if (take & capture_sof) begin
+      lk_tpn <= capture_tpn;
     end
   end
 
   // sixth queue
-  // The free entry at queue_write takes ig_data in every cycle, so that its
-  // enable sees no late input. Only a push makes it count.
+  // The free entry takes the captured sixth in every cycle, and only a push
+  // makes it count. queue_open marks that entry a cycle ahead, and the read
+  // pointer has one copy for each quarter of the data, to keep the decode and
+  // the fan-out off the data paths.
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
     always_ff @(posedge clk) begin
-      if (queue_write == 2'(k) && queue_count != 2'(QUEUE_DEPTH)) begin
-        queue_data[k] <= ig_data;
-        queue_abort[k] <= ig_abort;
-        queue_index[k] <= push_index;
+      if (queue_open[k]) begin
+        queue_data[k] <= capture_data;
+        queue_abort[k] <= capture_abort;
+        queue_first[k] <= push_first;
+        queue_last[k] <= push_last;
       end
     end
   end
 
-  // head of the buffer
-  assign head_decided = decision_count != 3'd0;
-  assign head_accept = decision_accept[decision_read];
-  assign head_end = head_abort | (head_index == LAST_SIXTH);
-
-  // Only registered state decides a drop, to keep enq_ack off the head's
-  // enables. An abort therefore waits one cycle more after an enqueue.
-  assign drop = ~wr_req & head_valid & head_decided
-              & (~head_accept | (head_abort & ~enq_req));
-  assign pop = wr_gnt | drop;
-  assign move = (queue_count != 2'd0) & (~head_valid | pop);
-  assign frame_done = pop & head_end;
-  assign enq_load = frame_done & head_accept;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (move) begin
-      head_valid <= 1'b1;
-    end else if (pop) begin
-      head_valid <= 1'b0;
+  always_comb begin
+    queue_head_data = '0;
+    for (int q = 0; q < QUARTERS; q++) begin
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        queue_head_data[64*q +: 64] = queue_head_data[64*q +: 64]
+                                    | (queue_data[k][64*q +: 64] & {64{queue_read[q][k]}});
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      head_data <= queue_data[queue_read];
-      head_abort <= queue_abort[queue_read];
-      head_index <= queue_index[queue_read];
-    end
-  end
-
-  assign wr_data = head_data;
+  assign queue_head_abort = (queue_abort & queue_read[0]) != '0;
+  assign queue_head_first = (queue_first & queue_read[0]) != '0;
+  assign queue_head_last = (queue_last & queue_read[0]) != '0;
 
   // decisions, one per frame in lookup order
   always_ff @(posedge clk) begin
@@ -184,34 +220,111 @@ module port_in (
     end
   end
 
-  assign decision_after = decision_read + 2'd1;
-  assign decision_kept = decision_count - {2'b00, frame_done};
-  assign queue_next = queue_count - {1'b0, move} + {1'b0, push};
+  // decision_now picks the accept bits on the request path and field_now,
+  // a copy of it, the wide fields, so that neither flop drives both loads
+  assign decision_following = {decision_now[DECISION_DEPTH-2:0], decision_now[DECISION_DEPTH-1]};
+  assign field_following = {field_now[DECISION_DEPTH-2:0], field_now[DECISION_DEPTH-1]};
+
+  always_comb begin
+    accept_now = 1'b0;
+    accept_following = 1'b0;
+    base_now = '0;
+    base_following = '0;
+    slot_now = '0;
+    egress_now = '0;
+    queue_now = '0;
+    tpn_now = '0;
+    for (int d = 0; d < DECISION_DEPTH; d++) begin
+      accept_now = accept_now | (decision_accept[d] & decision_now[d]);
+      accept_following = accept_following | (decision_accept[d] & decision_following[d]);
+      base_now = base_now | (decision_base[d] & {11{field_now[d]}});
+      base_following = base_following | (decision_base[d] & {11{field_following[d]}});
+      slot_now = slot_now | (decision_slot[d] & {9{field_now[d]}});
+      egress_now = egress_now | (decision_egress[d] & {3{field_now[d]}});
+      queue_now = queue_now | (decision_queue[d] & {8{field_now[d]}});
+      tpn_now = tpn_now | (decision_tpn[d] & {8{field_now[d]}});
+    end
+  end
+
+  // head of the buffer
+  assign head_decided = decision_count != 3'd0;
+  assign head_end = head_abort | head_last;
+
+  // Only registered state decides a drop, to keep enq_ack off the head's
+  // enables. An abort therefore waits one cycle more after an enqueue.
+  assign drop = ~wr_req & head_valid & head_decided
+              & (~accept_now | (head_abort & ~enq_req));
+  assign pop = wr_gnt | drop;
+  assign move = (queue_count != 2'd0) & (~head_valid | pop);
+
+  // The head's sixth loads whenever the head is free, also from an empty
+  // queue, when head_valid stays low. Its enable then has a net of its own,
+  // and the wide fan-out stays off move, which the request path uses.
+  assign head_load = ~head_valid | pop;
+  assign frame_done = pop & head_end;
+  assign enq_load = frame_done & accept_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
+      head_valid <= 1'b0;
+    end else if (move) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= queue_head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      head_abort <= queue_head_abort;
+      head_first <= queue_head_first;
+      head_last <= queue_head_last;
+    end
+  end
+
+  assign wr_data = head_data;
+
+  // pointers and counts
+  assign decision_kept = decision_count - {2'b00, frame_done};
+  assign queue_next = queue_count - {1'b0, move} + {1'b0, push};
+  assign queue_write_next = push ? queue_step(queue_write) : queue_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= QUEUE_DEPTH'(1);
+      queue_open <= QUEUE_DEPTH'(1);
+      queue_read <= {QUARTERS{QUEUE_DEPTH'(1)}};
       queue_count <= 2'd0;
       decision_write <= 2'd0;
-      decision_read <= 2'd0;
+      decision_now <= DECISION_DEPTH'(1);
+      field_now <= DECISION_DEPTH'(1);
       decision_count <= 3'd0;
       ig_ready <= 1'b0;
     end else begin
-      if (push) begin
-        queue_write <= queue_step(queue_write);
-      end
+      queue_write <= queue_write_next;
+      queue_open <= queue_write_next & {QUEUE_DEPTH{queue_next != 2'(QUEUE_DEPTH)}};
       if (move) begin
-        queue_read <= queue_step(queue_read);
+        for (int q = 0; q < QUARTERS; q++) begin
+          queue_read[q] <= queue_step(queue_read[q]);
+        end
       end
       queue_count <= queue_next;
       if (dec_valid) begin
         decision_write <= decision_write + 2'd1;
       end
       if (frame_done) begin
-        decision_read <= decision_after;
+        decision_now <= decision_following;
+        field_now <= field_following;
       end
       decision_count <= decision_kept + {2'b00, dec_valid};
+      // Transfers are never in consecutive cycles, so the transfer still in
+      // the capture flops cannot meet the one that this ig_ready admits.
       ig_ready <= ready_enable & (queue_next != 2'(QUEUE_DEPTH));
     end
   end
@@ -222,17 +335,16 @@ module port_in (
   // in the next cycle. The next head is the queue's oldest sixth (move) or
   // the held head.
   assign next_present = move | (head_valid & ~pop);
-  assign next_abort = move ? queue_abort[queue_read] : head_abort;
-  assign next_index = move ? queue_index[queue_read] : head_index;
+  assign next_abort = move ? queue_head_abort : head_abort;
+  assign next_last = move ? queue_head_last : head_last;
   assign next_decided = decision_kept != 3'd0;
-  assign next_accept = frame_done ? decision_accept[decision_after] : head_accept;
-  assign next_base = frame_done ? decision_base[decision_after] : decision_base[decision_read];
+  assign next_accept = frame_done ? accept_following : accept_now;
 
   // The last sixth waits until no enqueue is pending, so that its grant can
   // always load the frame's enqueue. A frame's end is never followed at once
   // by a last sixth, so enq_load need not be looked at here.
   assign request = next_present & next_decided & next_accept & ~next_abort
-                 & ((next_index != LAST_SIXTH) | ~enq_req);
+                 & (~next_last | ~enq_req);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,9 +354,21 @@ module port_in (
     end
   end
 
+  // write address
+  // The sixths of an accepted frame are written in order, so wr_addr is the
+  // frame's base 6s for sixth 0 and the last address plus one after it. Both
+  // candidates are formed from flops, and the late grant only selects. A
+  // first sixth behind a head that is not itself a first sixth belongs to the
+  // next decision. A requested head that stays (hold) keeps its address.
+  assign first_base = (head_valid & ~head_first) ? base_following : base_now;
+  assign address_step = wr_addr + 11'd1;
+  assign address_moved = queue_head_first ? first_base : address_step;
+  assign address_held = head_first ? base_now : address_step;
+  assign hold = wr_req & ~pop;
+
   always_ff @(posedge clk) begin
-    if (request) begin
-      wr_addr <= next_base + {8'd0, next_index};
+    if (request & ~hold) begin
+      wr_addr <= move ? address_moved : address_held;
     end
   end
 
@@ -262,18 +386,22 @@ module port_in (
   always_ff @(posedge clk) begin
     if (enq_load) begin
       enq_discard <= head_abort;
-      enq_egress <= decision_egress[decision_read];
-      enq_queue <= decision_queue[decision_read];
-      enq_slot <= decision_slot[decision_read];
-      enq_tpn <= decision_tpn[decision_read];
+      enq_egress <= egress_now;
+      enq_queue <= queue_now;
+      enq_slot <= slot_now;
+      enq_tpn <= tpn_now;
     end
   end
 
   // interface checks
+  transfer_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    ig_valid && ig_ready |=> !(ig_valid && ig_ready));
   sof_without_abort: assert property (@(posedge clk) disable iff (!rst_n)
-    take |-> !(ig_sof && ig_abort));
+    take |-> !(capture_sof && capture_abort));
   sof_outside_frame: assert property (@(posedge clk) disable iff (!rst_n)
-    take && ig_sof |-> !in_frame);
+    take && capture_sof |-> !in_frame);
+  push_room: assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> (queue_open & queue_write) != '0);
   decision_room: assert property (@(posedge clk) disable iff (!rst_n)
     dec_valid |-> decision_kept != 3'(DECISION_DEPTH));
   grant_after_request: assert property (@(posedge clk) disable iff (!rst_n)

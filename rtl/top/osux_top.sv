@@ -168,7 +168,7 @@ module osux_top
   logic [NUM_PORTS-1:0][255:0] wr_data;
   logic [NUM_PORTS-1:0]        wr_gnt;
   logic [3:0]                  bank_sel_valid;
-  logic [3:0][2:0]             bank_sel_port;
+  logic [3:0][3:0][NUM_PORTS-1:0] bank_sel;
   logic [3:0]                  bank_wr_en;
   logic [3:0][8:0]             bank_wr_row;
   logic [3:0][255:0]           bank_wr_data;
@@ -1693,14 +1693,14 @@ module osux_top
     .wr_addr        (wr_addr),
     .wr_gnt         (wr_gnt),
     .bank_sel_valid (bank_sel_valid),
-    .bank_sel_port  (bank_sel_port)
+    .bank_sel       (bank_sel)
   );
 
   write_xbar u_write_xbar (
     .clk            (clk),
     .rst_n          (rst_n),
     .bank_sel_valid (bank_sel_valid),
-    .bank_sel_port  (bank_sel_port),
+    .bank_sel       (bank_sel),
     .wr_addr        (wr_addr),
     .wr_data        (wr_data),
     .bank_wr_en     (bank_wr_en),

@@ -1,13 +1,13 @@
 module write_arb
   import osux_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic [NUM_PORTS-1:0]       wr_req,
-  input  logic [NUM_PORTS-1:0][10:0] wr_addr,
-  output logic [NUM_PORTS-1:0]       wr_gnt,
-  output logic [3:0]                 bank_sel_valid,
-  output logic [3:0][2:0]            bank_sel_port
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [NUM_PORTS-1:0]           wr_req,
+  input  logic [NUM_PORTS-1:0][10:0]     wr_addr,
+  output logic [NUM_PORTS-1:0]           wr_gnt,
+  output logic [3:0]                     bank_sel_valid,
+  output logic [3:0][3:0][NUM_PORTS-1:0] bank_sel
 );
 
   localparam int NUM_BANKS = 4;
@@ -21,7 +21,6 @@ module write_arb
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] first_any;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] choice;
   logic [NUM_BANKS-1:0]                pick_valid;
-  logic [NUM_BANKS-1:0][2:0]           pick_port;
   logic [NUM_PORTS-1:0]                grant;
 
   // round-robin turn
@@ -52,12 +51,6 @@ module write_arb
       first_any[b] = request[b] & (~request[b] + 1'b1);
       choice[b] = (ahead[b] != '0) ? first_ahead[b] : first_any[b];
       pick_valid[b] = request[b] != '0;
-      pick_port[b] = 3'd0;
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        if (choice[b][p]) begin
-          pick_port[b] = pick_port[b] | 3'(p);
-        end
-      end
       grant = grant | choice[b];
     end
   end
@@ -76,8 +69,12 @@ module write_arb
     end
   end
 
+  // The crossbar selects with the one-hot choice itself, one copy for each
+  // quarter of the sixth, so that no decode or wide fan-out follows this flop.
   always_ff @(posedge clk) begin
-    bank_sel_port <= pick_port;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_sel[b] <= {4{choice[b]}};
+    end
   end
 
   // a port holds its request through its grant cycle

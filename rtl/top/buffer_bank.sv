@@ -1,12 +1,12 @@
 module buffer_bank (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         wr_en,
-  input  logic [8:0]   wr_row,
-  input  logic [255:0] wr_data,
-  input  logic         rd_en,
-  input  logic [8:0]   rd_row,
-  output logic [255:0] rd_data
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              wr_en,
+  input  logic [8:0]        wr_row,
+  input  logic [255:0]      wr_data,
+  input  logic              rd_en,
+  input  logic [8:0]        rd_row,
+  output logic [1:0][255:0] rd_data
 );
 
   localparam int NUM_GROUPS = 4;
@@ -55,8 +55,13 @@ module buffer_bank (
     end
   end
 
+  // Two copies of the read data, one for the ports on the west side (0 to 3)
+  // and one for the east side (4 to 7). The macro path has slack to spare, so
+  // each copy can sit toward its own side of the die and shorten the long
+  // wire to port_out.
   always_ff @(posedge clk) begin
-    rd_data <= slice_data;
+    rd_data[0] <= slice_data;
+    rd_data[1] <= slice_data;
   end
 
 endmodule

@@ -174,7 +174,7 @@ module osux_top
   logic [3:0][255:0]           bank_wr_data;
   logic [3:0]                  bank_rd_en;
   logic [3:0][8:0]             bank_rd_row;
-  logic [3:0][255:0]           bank_rd_data;
+  logic [3:0][1:0][255:0]      bank_rd_data;
 
   logic [NUM_PORTS-1:0]        enq_req;
   logic [NUM_PORTS-1:0]        enq_discard;

@@ -3,7 +3,7 @@ module read_xbar
 (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic [3:0][255:0]           bank_rd_data,
+  input  logic [3:0][1:0][255:0]      bank_rd_data,
   input  logic [NUM_PORTS-1:0]        tag_valid,
   input  logic [NUM_PORTS-1:0][1:0]   tag_bank,
   input  logic [NUM_PORTS-1:0]        tag_sof,
@@ -51,7 +51,7 @@ module read_xbar
     for (int e = 0; e < NUM_PORTS; e++) begin
       sixth_data[e] = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        sixth_data[e] = sixth_data[e] | (bank_rd_data[b] & {256{source[e][b]}});
+        sixth_data[e] = sixth_data[e] | (bank_rd_data[b][e / 4] & {256{source[e][b]}});
       end
     end
   end

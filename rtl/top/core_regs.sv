@@ -55,31 +55,44 @@ module core_regs
   localparam logic [3:0] W_FIRST_COUNTER = 4'h4;
   localparam logic [3:0] W_QUEUED = 4'hD;
 
+  localparam int NUM_WORDS = 14;
+
   typedef enum logic [1:0] {
     IDLE,
     READ,
+    READ_PORT,
     TABLE
   } state_t;
 
-  state_t                       state;
-  logic [2:0]                   unit;
-  logic [3:0]                   word;
-  logic                         is_port;
-  logic                         is_conn;
-  logic                         is_cal;
-  logic                         port_write_ok;
-  logic                         port_read_ok;
-  logic                         table_ok;
-  logic                         conn_table;
+  state_t                                    state;
+  logic [2:0]                                unit;
+  logic [3:0]                                word;
+  logic                                      is_port;
+  logic                                      is_conn;
+  logic                                      is_cal;
+  logic                                      port_write_ok;
+  logic                                      port_read_ok;
+  logic                                      table_ok;
 
-  logic [NUM_PORTS-1:0]         ctrl_enable;
-  logic [NUM_PORTS-1:0]         ctrl_rate;
-  logic [NUM_PORTS-1:0][6:0]    rate_hold;
-  logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0]       events;
+  logic [NUM_PORTS-1:0]                      ctrl_enable;
+  logic [NUM_PORTS-1:0]                      ctrl_rate;
+  logic [NUM_PORTS-1:0][6:0]                 rate_hold;
+  logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0]    events;
+  logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0]    events_seen;
   logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0][31:0] counter;
-  logic [31:0]                  read_value;
-  logic                         table_ack;
-  logic [31:0]                  table_rdata;
+
+  logic [NUM_WORDS-1:0]                      word_select;
+  logic [NUM_PORTS-1:0]                      port_select;
+  logic [NUM_PORTS-1:0][NUM_WORDS-1:0][31:0] word_value;
+  logic [NUM_PORTS-1:0][31:0]                word_pick;
+  logic [NUM_PORTS-1:0][31:0]                port_value;
+  logic [31:0]                               read_value;
+  logic [NUM_PORTS-1:0]                      table_conn;
+  logic [NUM_PORTS-1:0]                      table_cal;
+  logic                                      table_ack;
+  logic [31:0]                               table_rdata;
+  logic                                      table_seen;
+  logic [31:0]                               table_value;
 
   // decode
   assign unit = acc_addr[12:10];
@@ -96,6 +109,9 @@ module core_regs
   assign tbl_wdata = acc_wdata;
 
   // access sequence
+  // A register read takes two cycles after the start, one for the word of
+  // each port and one for the port, and a table read one cycle after the
+  // table's acknowledge. Every select is registered at the start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -121,11 +137,14 @@ module core_regs
           end
         end
         READ: begin
+          state <= READ_PORT;
+        end
+        READ_PORT: begin
           acc_done <= 1'b1;
           state <= IDLE;
         end
         default: begin
-          if (table_ack) begin
+          if (table_seen) begin
             acc_done <= 1'b1;
             state <= IDLE;
           end
@@ -136,19 +155,45 @@ module core_regs
 
   always_ff @(posedge clk) begin
     if ((state == IDLE) & acc_start) begin
-      conn_table <= is_conn;
       acc_err <= ~(table_ok | port_read_ok & ~acc_write | port_write_ok & acc_write);
+      for (int w = 0; w < NUM_WORDS; w++) begin
+        word_select[w] <= word == 4'(w);
+      end
+      for (int n = 0; n < NUM_PORTS; n++) begin
+        port_select[n] <= {acc_addr[9], acc_addr[7:6]} == 3'(n);
+        table_conn[n] <= is_conn & (unit == 3'(n));
+        table_cal[n] <= is_cal & (unit == 3'(n));
+      end
     end
   end
 
-  assign table_ack = conn_table ? conn_ack[unit] : cal_ack[unit];
-  assign table_rdata = conn_table ? conn_rdata[unit] : cal_rdata[unit];
+  // table read data, registered beside the register block
+  always_comb begin
+    table_ack = 1'b0;
+    table_rdata = '0;
+    for (int n = 0; n < NUM_PORTS; n++) begin
+      table_ack = table_ack | (conn_ack[n] & table_conn[n]) | (cal_ack[n] & table_cal[n]);
+      table_rdata = table_rdata | (conn_rdata[n] & {32{table_conn[n]}}) | (cal_rdata[n] & {32{table_cal[n]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (state == READ) begin
+    if (!rst_n) begin
+      table_seen <= 1'b0;
+    end else begin
+      table_seen <= (state == TABLE) & table_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_value <= table_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == READ_PORT) begin
       acc_rdata <= read_value;
-    end else if ((state == TABLE) & table_ack) begin
-      acc_rdata <= table_rdata;
+    end else if ((state == TABLE) & table_seen) begin
+      acc_rdata <= table_value;
     end else if ((state == IDLE) & acc_start) begin
       acc_rdata <= 32'd0;
     end
@@ -210,6 +255,9 @@ module core_regs
   end
 
   // counters
+  // Events are registered here first, since they come from all over the die.
+  // The upper half of each counter takes its carry from a compare of the
+  // lower half's flops, so that no 32-bit carry chain is built.
   always_comb begin
     for (int n = 0; n < NUM_PORTS; n++) begin
       events[n] = {ev_underrun[n], ev_tx_idle[n], ev_tx_frame[n], ev_abort[n],
@@ -220,11 +268,24 @@ module core_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      events_seen <= '0;
+    end else begin
+      events_seen <= events;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       counter <= '0;
     end else begin
       for (int n = 0; n < NUM_PORTS; n++) begin
         for (int c = 0; c < NUM_COUNTERS; c++) begin
-          counter[n][c] <= counter[n][c] + 32'(events[n][c]);
+          if (events_seen[n][c]) begin
+            counter[n][c][15:0] <= counter[n][c][15:0] + 16'd1;
+            if (counter[n][c][15:0] == 16'hFFFF) begin
+              counter[n][c][31:16] <= counter[n][c][31:16] + 16'd1;
+            end
+          end
         end
       end
     end
@@ -232,23 +293,39 @@ module core_regs
 
   // read data
   always_comb begin
-    logic [2:0] n;
-    n = {acc_addr[9], acc_addr[7:6]};
-    read_value = 32'd0;
-    for (int c = 0; c < NUM_COUNTERS; c++) begin
-      if (word == W_FIRST_COUNTER + 4'(c)) begin
-        read_value = counter[n][c];
+    for (int n = 0; n < NUM_PORTS; n++) begin
+      word_value[n] = '0;
+      word_value[n][W_PORT_CTRL] = {30'd0, ctrl_rate[n], ctrl_enable[n]};
+      word_value[n][W_SLOT_LIMIT] = {23'd0, slot_limit[n]};
+      word_value[n][W_CAL_LAST] = {24'd0, cal_last[n]};
+      word_value[n][W_PORT_STATUS] = {29'd0, otu2_running[n], egress_open[n], line_reset[n]};
+      for (int c = 0; c < NUM_COUNTERS; c++) begin
+        word_value[n][W_FIRST_COUNTER + 4'(c)] = counter[n][c];
+      end
+      word_value[n][W_QUEUED] = {23'd0, frame_count[n]};
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < NUM_PORTS; n++) begin
+      word_pick[n] = '0;
+      for (int w = 0; w < NUM_WORDS; w++) begin
+        word_pick[n] = word_pick[n] | (word_value[n][w] & {32{word_select[w]}});
       end
     end
-    case (word)
-      W_PORT_CTRL: read_value = {30'd0, ctrl_rate[n], ctrl_enable[n]};
-      W_SLOT_LIMIT: read_value = {23'd0, slot_limit[n]};
-      W_CAL_LAST: read_value = {24'd0, cal_last[n]};
-      W_PORT_STATUS: read_value = {29'd0, otu2_running[n], egress_open[n], line_reset[n]};
-      W_QUEUED: read_value = {23'd0, frame_count[n]};
-      default: begin
-      end
-    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == READ) begin
+      port_value <= word_pick;
+    end
+  end
+
+  always_comb begin
+    read_value = '0;
+    for (int n = 0; n < NUM_PORTS; n++) begin
+      read_value = read_value | (port_value[n] & {32{port_select[n]}});
+    end
   end
 
   one_access: assert property (@(posedge clk) disable iff (!rst_n)

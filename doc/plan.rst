@@ -381,10 +381,11 @@ Top ``osux_top``
      - job
    * - ``port_in``
      - 8
-     - takes ig_ sixths into a four-entry buffer near the crossbar, issues the
-       lookup at ig_sof, waits for the frame's decision, and presents each
-       sixth of an accepted frame as a write request to address 6s + i.
-       Discards the sixths of a dropped frame. Issues the enqueue at frame end
+     - registers every ig_ output as it arrives, takes the sixths into a
+       four-entry buffer near the crossbar, issues the lookup at ig_sof, waits
+       for the frame's decision, and presents each sixth of an accepted frame
+       as a write request to address 6s + i. Discards the sixths of a dropped
+       frame. Issues the enqueue at frame end
    * - ``lookup``
      - 8
      - reads ``conn_table[p]`` by TPN; no valid entry drops the frame. Requests
@@ -396,14 +397,15 @@ Top ``osux_top``
        slot limit
    * - ``write_arb``
      - 1
-     - grants each bank's write port to one port each cycle, round robin
+     - grants each bank's write port to one port each cycle, round robin, and
+       registers the grant as a one-hot select
    * - ``write_xbar``
      - 1
      - 8-to-4 crossbar of address and sixth
    * - ``buffer_bank``
      - 4
      - sixteen two-port macros as 512 rows x 256 bits, row-group decode and
-       read multiplexer
+       read multiplexer, read data registered once for each side of the die
    * - ``read_arb``
      - 1
      - grants each bank's read port each cycle to the requesting egress port
@@ -425,7 +427,8 @@ Top ``osux_top``
    * - ``apb_regs``
      - 1
      - APB4 slave on pclk and a four-phase request and acknowledge bridge to
-       the core-side registers, counters and table windows
+       the core-side registers, counters and table windows. A register read
+       takes two core cycles, and table read data passes one register
    * - ``port_clk_mux``
      - 8
      - glitch-free and scan clock multiplexer of each port clock
@@ -445,7 +448,10 @@ of 64 bits. Each macro is a ``fakeregfile_128x64`` behind the wrapper
 ``sram_2p_128x64``. A write request presented to a bank in cycle t (registered
 by the write crossbar) is written at the end of cycle t+1. A read request
 presented in cycle t is captured by the macros at the end of t, and the bank's
-registered rd_data is valid in cycle t+2.
+registered rd_data is valid in cycle t+2. rd_data is registered twice, one
+copy for egress ports 0 to 3 on the west side and one for ports 4 to 7 on the
+east side, because the wire from the farthest bank to a port_out does not fit
+in one cycle after a single register at the bank.
 
 Allocation
 ~~~~~~~~~~
@@ -465,14 +471,15 @@ Write arbitration
 
 Each port_in presents at most one write request, for bank a mod 4, and holds
 it until it is granted. Each bank grants one request per cycle, round robin,
-and the grant is registered. In the cycle that its grant is high, port_in's
-head sixth and address are selected by the write crossbar and registered at
-the bank, and the arbiter ignores that port's request, which still shows the
-sixth just taken. A port can therefore write in consecutive grant cycles
-after a collision, and needs one write every 3.09 cycles at 100G. Withdrawing
-the request in the grant cycle instead would cost two cycles for every bank
-collision, and in unit runs at 8 x 100G the ports then fell 150 to 300 cycles
-behind the line. With the arbiter masking, the worst lag was 6.5 cycles,
+and the grant is registered, together with a one-hot select of the granted
+port for the write crossbar (one copy for each 64-bit quarter of the sixth).
+In the cycle that its grant is high, port_in's head sixth and address are
+selected by the write crossbar and registered at the bank, and the arbiter
+ignores that port's request, which still shows the sixth just taken. A port
+can therefore write in consecutive grant cycles after a collision, and needs
+one write every 3.09 cycles at 100G. Withdrawing the request in the grant
+cycle instead would cost two cycles for every bank collision, and in unit
+runs at 8 x 100G the ports then fell 150 to 300 cycles behind the line. With the arbiter masking, the worst lag was 6.5 cycles,
 inside the partition's stall cover.
 
 Read arbitration
@@ -710,6 +717,16 @@ drives ig_ready, eg_ and cfg_ from flops beside the partition's inner edge.
 A transfer on ig_ happens in a cycle with ig_valid and ig_ready both high, and
 port_in keeps room for a transfer in every cycle in which it drives ig_ready
 high. eg_ has no ready; the credits bound it.
+
+port_in registers ig_valid, ig_sof, ig_abort, ig_tpn and ig_data in every
+cycle, with no logic before the flops, and handles a transfer in the next
+cycle, from a copy of the ig_ready that it drove. A sixth therefore enters
+its buffer one cycle after the transfer, and ig_ready is computed from the
+buffer count alone. Room is still kept because ig_pack offers a sixth at most
+every other cycle, so no two transfers are in consecutive cycles, and an
+assertion in port_in checks this. The ingress write path, the lookup request
+and the RX_FRAMES and ABORTS events are one core cycle later than the
+partition's transfer.
 
 Fabric budgets. Of the 740.7 ps core period, a partition's fabric path gets
 the flop and 40% of the period inside the partition, and the top gets 60%

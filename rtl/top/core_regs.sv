@@ -76,10 +76,12 @@ module core_regs
 
   logic [NUM_PORTS-1:0]                      ctrl_enable;
   logic [NUM_PORTS-1:0]                      ctrl_rate;
+  logic [NUM_PORTS-1:0]                      rate_wanted;
   logic [NUM_PORTS-1:0][6:0]                 rate_hold;
   logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0]    events;
   logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0]    events_seen;
   logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0][31:0] counter;
+  logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0][3:0]  byte_full;
 
   logic [NUM_WORDS-1:0]                      word_select;
   logic [NUM_PORTS-1:0]                      port_select;
@@ -238,16 +240,20 @@ module core_regs
   // The rate select reaches a port clock multiplexer at most once every
   // RATE_HOLD cycles (71 ns). A change back within the multiplexer's own
   // handover, about 46 ns at 10G, could enable both clock gates.
+  // rate_wanted is a copy of ctrl_rate for this logic, so that ctrl_rate
+  // can stay beside the APB decode and its own hold path stays short.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rate_wanted <= '0;
       rate_sel <= '0;
       rate_hold <= '0;
     end else begin
+      rate_wanted <= ctrl_rate;
       for (int n = 0; n < NUM_PORTS; n++) begin
         if (rate_hold[n] != 7'd0) begin
           rate_hold[n] <= rate_hold[n] - 7'd1;
-        end else if (rate_sel[n] != ctrl_rate[n]) begin
-          rate_sel[n] <= ctrl_rate[n];
+        end else if (rate_sel[n] != rate_wanted[n]) begin
+          rate_sel[n] <= rate_wanted[n];
           rate_hold[n] <= 7'(RATE_HOLD - 1);
         end
       end
@@ -256,8 +262,9 @@ module core_regs
 
   // counters
   // Events are registered here first, since they come from all over the die.
-  // The upper half of each counter takes its carry from a compare of the
-  // lower half's flops, so that no 32-bit carry chain is built.
+  // Each counter counts in four bytes, and byte_full flags a byte of all
+  // ones, kept with the count. A byte's carry is the event and the flags
+  // below it, so no carry chain is longer than one byte.
   always_comb begin
     for (int n = 0; n < NUM_PORTS; n++) begin
       events[n] = {ev_underrun[n], ev_tx_idle[n], ev_tx_frame[n], ev_abort[n],
@@ -277,19 +284,29 @@ module core_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter <= '0;
+      byte_full <= '0;
     end else begin
       for (int n = 0; n < NUM_PORTS; n++) begin
         for (int c = 0; c < NUM_COUNTERS; c++) begin
-          if (events_seen[n][c]) begin
-            counter[n][c][15:0] <= counter[n][c][15:0] + 16'd1;
-            if (counter[n][c][15:0] == 16'hFFFF) begin
-              counter[n][c][31:16] <= counter[n][c][31:16] + 16'd1;
+          for (int j = 0; j < 4; j++) begin
+            logic carry;
+            carry = events_seen[n][c];
+            for (int k = 0; k < j; k++) begin
+              carry = carry & byte_full[n][c][k];
+            end
+            if (carry) begin
+              counter[n][c][8*j +: 8] <= counter[n][c][8*j +: 8] + 8'd1;
+              byte_full[n][c][j] <= counter[n][c][8*j +: 8] == 8'hFE;
             end
           end
         end
       end
     end
   end
+
+  full_flags: assert property (@(posedge clk) disable iff (!rst_n)
+    byte_full[0][0] == {counter[0][0][31:24] == 8'hFF, counter[0][0][23:16] == 8'hFF,
+                        counter[0][0][15:8] == 8'hFF, counter[0][0][7:0] == 8'hFF});
 
   // read data
   always_comb begin

@@ -102,6 +102,7 @@ module port_in (
   logic head_load;
   logic frame_done;
   logic enq_load;
+  logic enq_pending;
 
   logic        next_present;
   logic        next_decided;
@@ -253,7 +254,7 @@ module port_in (
   // Only registered state decides a drop, to keep enq_ack off the head's
   // enables. An abort therefore waits one cycle more after an enqueue.
   assign drop = ~wr_req & head_valid & head_decided
-              & (~accept_now | (head_abort & ~enq_req));
+              & (~accept_now | (head_abort & ~enq_pending));
   assign pop = wr_gnt | drop;
   assign move = (queue_count != 2'd0) & (~head_valid | pop);
 
@@ -344,7 +345,7 @@ module port_in (
   // always load the frame's enqueue. A frame's end is never followed at once
   // by a last sixth, so enq_load need not be looked at here.
   assign request = next_present & next_decided & next_accept & ~next_abort
-                 & (~next_last | ~enq_req);
+                 & (~next_last | ~enq_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -373,18 +374,26 @@ module port_in (
   end
 
   // enqueue
+  // enq_pending is a copy of enq_req for the loads inside port_in, so that
+  // enq_req drives only the engines.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_req <= 1'b0;
+      enq_pending <= 1'b0;
     end else if (enq_load) begin
       enq_req <= 1'b1;
+      enq_pending <= 1'b1;
     end else if (enq_ack) begin
       enq_req <= 1'b0;
+      enq_pending <= 1'b0;
     end
   end
 
+  // The fields follow the head's decision while no enqueue is pending, so
+  // the late frame_done is not their enable. The engines read them only
+  // with enq_req.
   always_ff @(posedge clk) begin
-    if (enq_load) begin
+    if (~enq_pending | enq_ack) begin
       enq_discard <= head_abort;
       enq_egress <= egress_now;
       enq_queue <= queue_now;

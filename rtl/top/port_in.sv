@@ -390,10 +390,11 @@ module port_in (
   end
 
   // The fields follow the head's decision while no enqueue is pending, so
-  // the late frame_done is not their enable. The engines read them only
-  // with enq_req.
+  // neither the late frame_done nor enq_ack is their enable. A frame's end
+  // never meets a pending enqueue (enqueue_free), and the engines read the
+  // fields only with enq_req.
   always_ff @(posedge clk) begin
-    if (~enq_pending | enq_ack) begin
+    if (~enq_pending) begin
       enq_discard <= head_abort;
       enq_egress <= egress_now;
       enq_queue <= queue_now;
@@ -418,6 +419,6 @@ module port_in (
   ack_while_requested: assert property (@(posedge clk) disable iff (!rst_n)
     enq_ack |-> enq_req);
   enqueue_free: assert property (@(posedge clk) disable iff (!rst_n)
-    enq_load |-> !enq_req || enq_ack);
+    enq_load |-> !enq_req);
 
 endmodule

@@ -1,0 +1,410 @@
+Duty cycle of the port clocks at the top
+========================================
+
+Each port clock leaves its multiplexer beside the rate-clock pins on the
+south edge and runs 300 to 520 um to its partition's ``port_clk`` pin. At
+100G no phase may be shorter than 572 ps, and the half period is 572.4 ps,
+so the rise and the fall must reach every point within 0.4 ps of each other.
+On the frozen top (``build/snap/osux_top``) the fall reached the partition
+pins 11 to 24 ps after the rise, and the low phases were 548 to 561 ps.
+
+Measurement
+-----------
+
+``scripts/duty/measure_duty.tcl`` times the frozen top in the static timer,
+one corner and one mode a session, and prints the high and the low phase of
+each port clock at two points: the cell output of the multiplexer that drives
+the port clock net (``u_clkmuxN/u_scan_mux/u_cell/Y``) and the partition pin.
+A phase is the time from one edge to the next, taken from the rise and fall
+arrivals of the clock at that point, so an inverted point needs no special
+case. The derates of the constraints are removed, because both edges pass
+the same cells and would only have their difference stretched by 5%. Phases
+are taken from the early and from the late arrivals, and the shorter is
+kept. The script exits 1 when any phase is under 572 ps or a point cannot be
+timed.
+
+The partition's own share comes from ``scripts/duty/partition_duty.tcl``,
+which times the partition's netlist with its extraction
+(``build/snap/osux_port``) in its own otu4 constraints, and writes the extra
+lag of the fall behind the rise from ``port_clk`` to its 2,343 port-clock
+registers. The top script adds that range to the pin's phases. The pin's
+edge there comes from the partition's own driving cell, not from the top.
+
+::
+
+  python3 scripts/duty/compact_def.py build/snap/osux_top/final.def build/duty/top_frozen.def
+  DUTY_CORNER=tt DUTY_PARTITION=build/duty/partition.tsv sta -no_splash -exit scripts/duty/partition_duty.tcl
+  DUTY_DEF=build/duty/top_frozen.def DUTY_CORNER=tt DUTY_MODE=otu4 DUTY_THREADS=1 \
+    DUTY_PARTITION=build/duty/partition.tsv DUTY_REPORT=build/duty/final_frozen/tt_otu4.tsv \
+    openroad -no_splash -exit scripts/duty/measure_duty.tcl
+
+The copy of the DEF leaves out the 2.3 million fill and tap cells, the
+supply nets and the wiring, so a session reads it in 2 s instead of 21. The
+routed top cannot be extracted while it has shorts, so wires are estimated
+from placement in every session, as in the flow's final timing.
+
+Agreement with the netlist simulation
+-------------------------------------
+
+With the SDF of the earlier netlist simulation annotated
+(``DUTY_SDF=build/mux_sim/sdf/osux_top_otu4_tt.sdf``), the script reads the
+same low phases as the simulation to 0.1 ps. The high phases are 1.0 ps
+shorter than the simulated ones.
+
+.. list-table:: Frozen top, TT, otu4, shortest phases at the partition pin (ps)
+   :header-rows: 1
+
+   * - port
+     - high, timer
+     - high, simulation
+     - low, timer
+     - low, simulation
+   * - 0
+     - 587.16
+     - 588.2
+     - 556.52
+     - 556.6
+   * - 1
+     - 584.24
+     - 585.2
+     - 559.50
+     - 559.6
+   * - 2
+     - 583.39
+     - 584.3
+     - 560.42
+     - 560.5
+   * - 3
+     - 582.79
+     - 583.5
+     - 561.24
+     - 561.3
+   * - 4
+     - 587.45
+     - 588.5
+     - 556.21
+     - 556.3
+   * - 5
+     - 584.93
+     - 585.7
+     - 558.98
+     - 559.1
+   * - 6
+     - 584.08
+     - 584.9
+     - 559.78
+     - 559.9
+   * - 7
+     - 580.45
+     - 581.2
+     - 563.52
+     - 563.6
+
+The timer's own placement estimate reads the tree 7 to 8 ps worse than the
+SDF that the place-and-route tool wrote, with low phases of 548.5 to
+559.6 ps, because the two price the clock wires differently. An SDF written
+by the timer itself (``DUTY_SDF_OUT``, ``DUTY_NETLIST_OUT``) was simulated
+with ``scripts/mux_sim/run_mux_sim.sh`` and gave low phases of 548.6 to
+559.7 ps, again within 0.1 ps of the script. Every result below uses the
+timer's own estimate.
+
+Cause
+-----
+
+The cells' own difference of rise and fall is small. A ``BUFx12f`` falls
+1.0 to 1.3 ps slower than it rises at TT for a 20 ps input edge. The tree
+builder placed the buffers of each port clock net about 120 um apart, and
+their inputs see edges of 62 to 84 ps, where each buffer falls 4 to 6 ps
+slower (``clkbuf_leaf_0__028983_``: 18.7 ps rise, 24.7 ps fall). The lag is
+therefore set by the wires. It is about the same at SS, TT and FF and at
+10G (21 to 23 ps at port 0 in each), as expected, since the wire estimate
+does not change with the corner.
+
+Candidates
+----------
+
+Each candidate was applied to the copy of the frozen top in a scratch session
+(``DUTY_EDIT``) and timed again. The figures are the shortest phases over the
+eight ports at TT in mode otu4.
+
+.. list-table:: Candidates, TT, otu4 (ps)
+   :header-rows: 1
+
+   * - candidate
+     - mux high
+     - mux low
+     - pin high
+     - pin low
+   * - frozen top
+     - 573.38
+     - 570.28
+     - 583.72
+     - 548.48
+   * - each buffer a pair of ``INVx8``, both at its site
+     - 573.02
+     - 570.66
+     - 584.48
+     - 547.54
+   * - ``INVx8`` chain, legs under 40 um
+     - 572.13
+     - 571.49
+     - 572.75
+     - 570.70
+   * - ``INVx11`` chain, legs under 30 um
+     - 572.02
+     - 571.36
+     - 573.06
+     - 570.41
+   * - ``INVx6`` chain, legs under 50 um
+     - 572.22
+     - 571.54
+     - 572.36
+     - 571.02
+   * - the same, first inverter 2 um from the multiplexer
+     - 573.61
+     - 570.15
+     - 572.35
+     - 571.16
+   * - ``INVx6`` chain with ``AO22x1`` in the scan multiplexer
+     - 570.01
+     - 573.32
+     - 571.97
+     - 571.60
+   * - ``INVx6`` chain with ``NOR2x2`` and ``AOI22x1`` for the join and the
+       scan multiplexer
+     - 568.62
+     - 573.27
+     - 571.42
+     - 570.92
+
+An inverter pair at each buffer site changes nothing, because the first
+inverter of a pair still takes the slow edge at the end of the wire and the
+second a fast one. A chain of equal inverters at equal spacing is balanced,
+since each edge rises and falls once in every pair of stages under the same
+conditions. The cell changes in the multiplexer moved its own output by 2 to
+3 ps the other way and were not kept. With a lead of 2 um the multiplexer
+drives only the first inverter and shows its own lag, up to 2.7 ps at SS.
+
+Fix
+---
+
+``chain_port_clock_repeaters`` in ``flow/common/port_clock_repeaters.tcl``
+replaces the tree's buffers between each multiplexer and its partition by an
+even number of ``INVx6_ASAP7_75t_SL``, with legs under 50 um along the path
+that the removed buffers took. The inverters are placed for legalization and
+marked dont_touch, because repair would size them apart. It runs in the
+top's clock-tree stage after ``clock_tree_synthesis``. The RTL is not
+changed.
+
+.. list-table:: Shortest phases over the eight ports, before and after (ps)
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - point
+     - high before
+     - low before
+     - high after
+     - low after
+   * - SS
+     - otu4
+     - multiplexer
+     - 572.78
+     - 569.79
+     - 570.38
+     - 572.06
+   * - SS
+     - otu4
+     - partition pin
+     - 583.46
+     - 549.77
+     - 570.32
+     - 572.50
+   * - SS
+     - otu4
+     - registers
+     - 583.61
+     - 539.81
+     - 570.47
+     - 562.54
+   * - TT
+     - otu4
+     - multiplexer
+     - 573.38
+     - 570.28
+     - 572.22
+     - 571.54
+   * - TT
+     - otu4
+     - partition pin
+     - 583.72
+     - 548.48
+     - 572.36
+     - 571.02
+   * - TT
+     - otu4
+     - registers
+     - 585.81
+     - 542.39
+     - 574.45
+     - 564.93
+   * - FF
+     - otu4
+     - multiplexer
+     - 572.82
+     - 570.72
+     - 572.27
+     - 571.45
+   * - FF
+     - otu4
+     - partition pin
+     - 582.51
+     - 549.81
+     - 572.50
+     - 570.94
+   * - FF
+     - otu4
+     - registers
+     - 585.17
+     - 545.28
+     - 575.16
+     - 566.41
+   * - SS
+     - otu2
+     - partition pin
+     - 5989.04
+     - 5952.42
+     - 5974.68
+     - 5976.21
+   * - TT
+     - otu2
+     - partition pin
+     - 5988.85
+     - 5951.67
+     - 5976.87
+     - 5974.65
+   * - FF
+     - otu2
+     - partition pin
+     - 5987.59
+     - 5953.11
+     - 5976.57
+     - 5974.55
+
+At 10G every phase stays more than 5,900 ps, before and after. The register
+rows add the partition's own lag of 0.15 to 9.96 ps at SS, 2.09 to 6.09 ps at
+TT and 2.66 to 4.53 ps at FF.
+
+The changed copy was simulated like the frozen top, with the timer's SDF at
+TT and stub partitions::
+
+  DUTY_DEF=build/duty/top_frozen.def DUTY_CORNER=tt DUTY_MODE=otu4 DUTY_EDIT=scripts/duty/apply_chain.tcl \
+    DUTY_SDF_OUT=build/duty/sim/chain.sdf DUTY_NETLIST_OUT=build/duty/sim/chain.v \
+    openroad -no_splash -exit scripts/duty/measure_duty.tcl
+  MUX_SIM_OUT=build/duty/sim scripts/mux_sim/run_mux_sim.sh sim_chain build/duty/sim/chain.v stub build/duty/sim/chain.sdf
+
+No phase was unknown, no rate check was wrong, and
+ports 4 and 7 passed.
+
+.. list-table:: Netlist simulation at TT, shortest phases at the pin (ps)
+   :header-rows: 1
+
+   * - port
+     - high before
+     - low before
+     - high after
+     - low after
+   * - 0
+     - 595.6
+     - 549.2
+     - 573.2
+     - 571.5
+   * - 1
+     - 591.3
+     - 553.5
+     - 573.3
+     - 571.5
+   * - 2
+     - 589.4
+     - 555.4
+     - 573.4
+     - 571.4
+   * - 3
+     - 588.4
+     - 556.4
+     - 573.5
+     - 571.2
+   * - 4
+     - 596.2
+     - 548.6
+     - 572.7
+     - 572.1
+   * - 5
+     - 591.7
+     - 553.1
+     - 573.4
+     - 571.4
+   * - 6
+     - 590.5
+     - 554.3
+     - 573.7
+     - 571.1
+   * - 7
+     - 585.1
+     - 559.7
+     - 572.8
+     - 572.0
+
+Cost
+----
+
+The 35 ``BUFx12f`` of the eight port clock nets become 76 ``INVx6``, 41 more
+cells in 0.3 um2 less area. The rise at the partition pins arrives 13 to
+29 ps later at SS, 1 to 7 ps later at TT and up to 6 ps earlier at FF.
+
+Open
+----
+
+- The fix misses the target. The shortest phase is 570.3 ps at SS and
+  570.9 ps at FF, against 572.4 ps, and six of eight ports miss 572 ps by up
+  to 0.9 ps in simulation. The remaining lag of up to 2 ps comes from the
+  multiplexer and the rate-clock root, and it changes sign between TT and SS,
+  so no fixed trim cell was found that meets every corner.
+- The partition's own tree adds up to 10 ps at SS, so the phases at the
+  registers are 562.5 to 576 ps. That cannot be mended at the top.
+- The chain was only timed on placement estimates of a copy. It was not
+  legalized, routed or extracted, and the clock-tree stage has not run with
+  it. The tree builder's balance of the multiplexers' own registers and the
+  line interface budgets follow the pin arrival, which moves by up to 29 ps.
+- The timer's estimate and the place-and-route tool's differ by 7 to 8 ps on
+  the frozen tree. The chain was judged with the timer's alone.
+- The rate clocks enter through the driving cell of the constraints
+  (``BUFx4``), whose edges set the multiplexer's input. The line
+  synthesizer's real edges and duty cycle are not modelled.
+- Scan mode was not measured.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - frozen top, limit 572 ps
+     - exit 1, 16 of 16 points with a phase under 572 ps at TT in otu4
+   * - frozen top, limit 540 ps
+     - exit 0
+   * - a DEF that does not exist
+     - exit 1, missing input
+   * - a partition table that does not exist
+     - exit 1, no partition table
+   * - ``partition_duty.tcl`` without a table to write
+     - exit 1
+
+Run times
+---------
+
+A session of ``measure_duty.tcl`` took 40 to 90 s with one thread, with three
+sessions side by side and other layouts running. ``partition_duty.tcl`` took
+about 40 s a corner, and each simulation under 10 s.

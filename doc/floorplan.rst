@@ -260,12 +260,12 @@ width to 0.432 um.
 
 The middle, between the partition columns, holds the keep-out and above it
 the banks, the crossbar band and the tables. The banks stand 4.32 um over the
-keep-out in four row groups at a pitch of 38.88 um (33.6 um of macro and
-5.28 um of gap). The crossbar band is 25.92 um, the *n* rows of 42 um tables
+keep-out in four row groups at a pitch of 43.2 um (33.6 um of macro and
+9.6 um of gap). The crossbar band is 25.92 um, the *n* rows of 42 um tables
 stand 4.32 um apart, the north channel is *c*, and two grid steps of 2.16 um
 cover snapping. Since the keep-out takes a fifth of the height::
 
-   H >= (4.32 + 4 x 38.88 + 25.92 + 46.32 n - 4.32 + c + 4.32) / 0.8
+   H >= (4.32 + 4 x 43.2 + 25.92 + 46.32 n - 4.32 + c + 4.32) / 0.8
    H >= 4 x (Hp + c)
 
 The width must hold both partition columns with their side channels, and
@@ -273,7 +273,7 @@ between them the row of banks with the slot links (10.8 um away, 8.36 um
 wide) or the row of tables, whichever is wider, plus 10.8 um on each side for
 ``port_in`` and ``port_out``::
 
-   W >= 2 x (11.664 + Wp) + max(211.52 + 2 x 19.16, 23.2 x 24 / 2n) + 21.6
+   W >= 2 x (11.664 + Wp) + max(212.352 + 2 x 19.16, 23.328 x 24 / 2n) + 21.6
    W >= 1.5 H
 
 Both table arrangements are computed and the smaller die is taken.
@@ -285,28 +285,29 @@ Both table arrangements are computed and the smaller die is taken.
      - two rows of tables
      - one row of tables
    * - middle height needed
-     - 361.5 um
-     - 303.6 um
+     - 383.1 um
+     - 325.2 um
    * - partition stack (4 x 69.12 um)
      - 276.48 um
      - 276.48 um
    * - middle width needed
-     - 271.44 um
-     - 300.0 um
+     - 272.3 um
+     - 301.5 um
    * - die
-     - 542.592 x 362.880 um
-     - 547.344 x 362.880 um
+     - 574.992 x 388.800 um
+     - 548.640 x 362.880 um
 
-The die is 542.592 x 362.880 um (1.50:1) with two rows of tables. The middle
-height sets it, and the width follows from the aspect, so the middle is
-24 um wider than it must be and the side strips gain that room. Below each
-partition column 86.4 um hold top logic.
+The die is 548.640 x 362.880 um (1.51:1) with one row of tables. The row of
+tables sets the width, and the height follows from the aspect, so the middle
+has 37 um of height to spare above the bank row. Below each partition column
+86.4 um hold top logic.
 
-The gaps between row groups were added after the first global route, which
-overflowed by 6,232 tracks, 4,767 of them on M6 over the bank row. The macros
-block M1 to M4, so only M6 crosses the row from west to east, and the
-overflow sat at the 0.96 um seams between row groups. A gap of 5.28 um lets
-M2 and M4 through as well (see the run record *Top global route*).
+The gaps between row groups carry the wires that cross the bank row on M2 and
+M4. The macros block M1 to M4, so only M6 crosses the macros from west to
+east, and over the row it is full: a first gap of 5.28 um left 125 tracks of
+overflow on M6 at the pin edges of row group 1, and the 9.6 um gap of this
+floorplan takes that traffic (see the run records *Top global route* and
+*Top routed clean*).
 
 Partitions
 ~~~~~~~~~~
@@ -335,9 +336,12 @@ The banks sit in one row, centered on the die, 4.32 um above the keep-out.
 Each bank is four columns of four ``fakeregfile_128x64``, one column per
 64-bit slice and one macro per row group from the south. The macro pins are
 all on the west edge in R0, so the columns are paired: the even column is
-mirrored (MY) and faces the odd column in R0 across a 9.72 um decode channel,
-and the backs of neighbouring pairs abut. Row groups are stacked at 38.88 um,
-so that 5.28 um of rows and free M2 and M4 tracks lie between them.
+mirrored (MY) and faces the odd column in R0 across a 9.72 um decode channel.
+The backs of neighbouring pairs stand 0.104 um apart, the least gap that
+keeps both pin edges on the track phase below (see *Routing*) and is wider
+than the 72 nm that the M4 rules ask between the tables' full M4
+obstructions. Row groups are stacked at 43.2 um, so that 9.6 um of rows and
+free M2 and M4 tracks lie between them.
 
 .. list-table::
    :header-rows: 1
@@ -346,16 +350,16 @@ so that 5.28 um of rows and free M2 and M4 tracks lie between them.
      - place
      - orientation
    * - 64 ``fakeregfile_128x64`` (banks)
-     - one row of 16 columns, 211.5 um wide and 150.2 um high, over the keep-out
+     - one row of 16 columns, 212.3 um wide and 163.2 um high, over the keep-out
      - MY for slices 0 and 2, R0 for 1 and 3
    * - 4 ``fakeram7_256x32`` (``slot_link``)
      - two at each end of the bank row, 10.8 um from it, stacked down from its north end
      - pins toward the banks (MY west, R0 east)
    * - 24 ``fakeram7_256x32`` (``conn_table``, ``queue_state``, ``calendar``)
-     - two rows along the north edge, each with a share of every kind in that order from the west, in pairs facing 6.48 um channels
+     - one row along the north edge, the kinds in that order from the west, in pairs facing 6.504 um channels
      - MY and R0 in turn
 
-Every row of tables holds four ``queue_state`` macros in its middle, so the
+The row of tables holds the eight ``queue_state`` macros in its middle, so the
 queue engines are placed between the two ends of the bank row. The slot links
 stand at the north end of the bank row, nearest the tables. The queue engines
 read ``queue_state`` and write a slot link in the same cycle, and with the
@@ -494,52 +498,63 @@ arrive with the partitions' registers.
      - flat
      - flat skew
    * - SS
-     - 308.3 to 350.0
-     - 314.6 to 357.3
-     - 170.3 to 194.5
-     - 308.3 to 361.7
-     - 53.4
+     - 325.6 to 354.5
+     - 334.3 to 363.6
+     - 197.4 to 208.2
+     - 325.6 to 375.4
+     - 49.8
    * - TT
-     - 241.5 to 277.3
-     - 248.6 to 282.3
-     - 136.1 to 155.1
-     - 241.5 to 282.3
-     - 40.9
+     - 254.2 to 280.5
+     - 260.5 to 286.7
+     - 155.8 to 166.6
+     - 254.2 to 291.0
+     - 36.8
    * - FF
-     - 206.7 to 240.6
-     - 214.4 to 244.3
-     - 118.2 to 134.5
-     - 206.7 to 244.3
-     - 37.6
+     - 216.9 to 243.5
+     - 222.2 to 248.2
+     - 134.2 to 145.2
+     - 216.9 to 251.3
+     - 34.3
 
 The flat figure adds the partition's own insertion at the same corner (155.7
 to 167.2 ps at SS) to the arrival at its pin. The budget is 650 ps of
-insertion and 120 ps of skew. These top figures are on estimated wires,
-because extraction refuses the routed top while it has shorts.
+insertion and 120 ps of skew. The figures are read on the extracted layout
+after the ECO stage.
 
 Routing
 ~~~~~~~
 
-Signals are routed on M2 to M7. Global routing keeps 20% of M2 to M5 for
-detailed routing, and 10% of M6 and M7, which carry the long runs over the
-macros. Repairs after the tree see modes ``otu4`` and ``scan`` at SS and FF.
-The top repairs hold without a margin, since any margin buys thousands of
-buffers on scan inputs, and it repairs slew and capacitance limits after the
-tree only. The scan constraints bound ``scan_en`` into the 100G clock gates
-by 1144.8 ps, less than the port's own input delay of 3200 ps, so repair
-sessions leave that one check out. The timing reports read the constraints
-unchanged.
+Signals are routed on M2 to M7. Global routing keeps 10% of M2 to M5 for
+detailed routing and none of M6 and M7, which carry the long runs over the
+macros. A gcell of the top is 0.57 um, so it holds 8 or 9 tracks of M6, and
+any share kept back costs a whole track. Over the bank row M6 is the only
+layer that crosses the macros, and it is used to the last track there, so a
+share kept back on M6 showed up as overflow at the pin edges of the banks.
+Global routing must end with no overflow (``overflow_allowed`` is 0), or
+detailed routing does not start. The global route stage writes the overflow
+after repair to ``reports/overflow.txt``, from the markers of the second
+route alone, since the router's report would otherwise repeat the first
+route's markers when the second leaves none.
+
+Repairs after the tree see modes ``otu4`` and ``scan`` at SS and FF. The top
+repairs hold without a margin, since any margin buys thousands of buffers on
+scan inputs, and it repairs slew and capacitance limits after the tree only.
 
 Every SRAM is placed with its west-edge pins halfway between two M5 tracks.
 The pins are 24 nm squares on M4, 76 nm from the macro's M4 obstruction. Off
 that phase the router reached them with jogs on M4 and left thousands of
 spacing violations at the bank pins. The bank pair pitch is therefore
-26.448 um and the table channel 6.504 um, both multiples of the 48 nm track
-pitch with the partner macro in phase.
+26.544 um and the table pair pitch 23.328 um, both multiples of the 48 nm
+track pitch with the partner macro in phase, and the backs of neighbouring
+pairs stand 0.104 um apart.
 
-The global routes keep a residue of 125 tracks of overflow at the pin
-edges of the bank macros, one to five a gcell. Detailed routing starts when
-the residue is at most 400 tracks and is judged by its own violations.
+The routed layout is patched once in the stage ``10_eco``. It reads the
+extraction of the routed layout into each of the four repair scenes, repairs
+setup and then hold without moving routed cells, legalizes the new and
+resized cells with every other cell locked, takes up the wires of every net
+whose pins were added, removed, resized or moved, and routes those nets again
+by an incremental global route and a detailed route. Fillers follow, and the
+final database, the timing reports and the GDS are made from this stage.
 
 Flow
 ----
@@ -577,9 +592,12 @@ Flow
    * - 9_detail_route
      - ``detail_route.tcl``
      - detailed route, if the global routes overflow no more than allowed
+   * - 10_eco (top)
+     - ``eco.tcl``
+     - repair on the extracted layout, incremental routing of the changed nets, fillers
    * - final
      - ``final.tcl``
-     - fillers, ``final.odb``, ``final.def`` and ``final.v``
+     - fillers (partition), ``final.odb``, ``final.def`` and ``final.v``
    * - GDS
      - ``merge_gds.py``
      - ``final.gds`` from the DEF and the cells' GDS, in KLayout
@@ -596,7 +614,11 @@ SS alone with ideal clocks. From the tree on, the repairs see modes ``otu4``
 and ``scan`` at SS and FF as four scenes, and each timing report loads one
 mode and one corner, as sign-off does: SS and FF after the tree and the
 global route, SS, TT and FF after routing, where the layout is extracted with
-the platform's rules and its via resistance. ``reports/`` holds
+the platform's rules and its via resistance. At the top each routed report
+extracts the layout in its own session and reads the SPEF into the scene of
+its mode and corner (``read_spef -corner``), after M8 and M9 have been given
+the resistance of the extraction rules. A layout that the extraction refuses
+stops the report, and no estimate stands in for it. ``reports/`` holds
 ``timing_<stage>_<mode>_<corner>.tsv`` with the setup and hold WNS and TNS of
 each clock and ``.rpt`` with the worst paths, ``clock_tree_*.tsv`` with the
 insertion and skew of the registers of each clock, at the top
@@ -653,26 +675,26 @@ Results
      - ``osux_top``
    * - die (um)
      - 111.888 x 58.320
-     - 542.592 x 362.880
+     - 548.640 x 362.880
    * - cells after placement
      - 17,507 (63.3%)
-     - 175,740 (19.2%)
+     - 175,632 (19.5%)
    * - cells after routing, without fillers
      - 19,837 (67.2%)
-     - 186,595 (20.8%)
+     - 190,670 (21.2%)
    * - global route overflow after repair (tracks)
      - 0
-     - 125
+     - 0
    * - router violations
      - 0
-     - 277
-   * - layout time on 8 threads, floorplan to fillers
-     - 80 s
-     - 10.5 min
+     - 0 (detailed route and ECO)
+   * - layout time, floorplan to fillers
+     - 80 s (8 threads)
+     - 15.3 min (6 threads)
 
 Utilization is the share of the core outside macros and the keep-out.
 
-.. list-table:: Worst slack after routing (ps); the partition extracted, the top on estimated wires
+.. list-table:: Worst slack after routing, extracted (ps)
    :header-rows: 1
 
    * - level
@@ -706,36 +728,33 @@ Utilization is the share of the core outside macros and the keep-out.
    * - osux_top
      - otu4
      - core_clk
-     - -65.9
-     - 49.8
-     - 13.3
-     - 3.4
+     - -33.4
+     - 84.1
+     - 13.5
+     - 6.1
    * - osux_top
      - otu4
      - pclk
-     - 3808.2
-     - 4110.2
-     - 30.8
-     - 15.9
+     - 3765.2
+     - 4078.5
+     - 33.0
+     - 17.2
    * - osux_top
      - otu4
      - otu4_clk_N
-     - 185.9 or more
-     - 322.3 or more
-     - 52.6 or more
-     - 31.3 or more
+     - 97.6 or more
+     - 262.7 or more
+     - 36.1 or more
+     - 20.5 or more
    * - osux_top
      - scan
      - scan_clk
-     - 1751.6
-     - 2682.8
-     - 2.0
-     - -6.6
+     - 2918.7
+     - 3446.6
+     - 13.5
+     - 6.1
 
 The partition's sign-off groups slack, electrical, placement, routing and clocks
-pass on this layout. The top's setup misses are on the single-cycle paths
-from ``queue_state`` through the queue engines into the slot links and in
-``u_slot_alloc``, 598 endpoints at SS with a TNS of -18.0 ns. In scan mode
-the ``path delay`` group also holds the ``scan_en`` bound into the 100G clock
-gates, which misses by 5.25 ns by construction of the constraints. The otu2
-mode reads the same as otu4 except for the longer port period.
+pass on this layout. The top's setup misses end at the write pins of the
+slot links (``we_in``, ``wd_in``), 107 endpoints at SS with a TNS of
+-1.27 ns. The otu2 mode reads the same as otu4 except for the longer port period.

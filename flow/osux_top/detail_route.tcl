@@ -1,14 +1,9 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 
 # detailed routing starts only from global routes that overflow by no more than the settings allow
-set overflow 0
-if {[file exists $report_dir/congestion_repaired.rpt]} {
-  set channel [open $report_dir/congestion_repaired.rpt]
-  foreach {-> tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
-    incr overflow $tracks
-  }
-  close $channel
-}
+set channel [open $report_dir/overflow.txt]
+set overflow [string trim [read $channel]]
+close $channel
 if {$overflow > $overflow_allowed} {
   error "the global routes overflow by $overflow tracks, more than $overflow_allowed"
 }

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 
-load_stage 9_detail_route
+# fillers come with the ECO stage
+load_stage 10_eco
 
-filler_placement $filler_masters
 global_connect
 check_placement -verbose
 report_design_area

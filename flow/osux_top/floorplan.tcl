@@ -22,9 +22,9 @@ set table_width [expr {[$table getWidth] / 1000.0}]
 set table_height [expr {[$table getHeight] / 1000.0}]
 
 # the middle holds the banks over the keep-out, the crossbar band and the tables
-set pair_width [snap_up [expr {2 * $bank_width + $decode_channel}] $pin_track]
+set pair_width [snap_up [expr {2 * $bank_width + $decode_channel + $back_gap}] $pin_track]
 set row_width [expr {$bank_count * $bank_columns / 2 * $pair_width}]
-set table_pair_width [snap_up [expr {2 * $table_width + $table_channel}] $pin_track]
+set table_pair_width [snap_up [expr {2 * $table_width + $table_channel + $back_gap}] $pin_track]
 set table_count 0
 foreach kind $table_kinds {
   incr table_count [llength [instances_matching $table_master $kind]]

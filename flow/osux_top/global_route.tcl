@@ -21,8 +21,29 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# The router keeps the first route's markers and writes them into the second report when it stores
+# none of its own, so they are removed first.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -verbose -congestion_report_file $report_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
+
+# the report is written only where the route left markers
+set overflow 0
+if {[[ord::get_db_block] findMarkerCategory "Global route"] ne "NULL"} {
+  set channel [open $report_dir/congestion_repaired.rpt]
+  foreach {-> tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+    incr overflow $tracks
+  }
+  close $channel
+}
+set channel [open $report_dir/overflow.txt w]
+puts $channel $overflow
+close $channel
+log_step "global routes after repair overflow by $overflow tracks"
 report_design_area
 
 record_stage 8_global_route

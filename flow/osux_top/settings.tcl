@@ -14,11 +14,16 @@ set stack_step 8.64
 set keepout_width [expr {1.0 / 6}]
 set keepout_height [expr {1.0 / 5}]
 
-# buffer banks: pairs of columns face a decode channel, and pairs abut back to back
+# buffer banks: pairs of columns face a decode channel, and pairs stand back to back
 set bank_count 4
 set bank_groups 4
 set bank_columns 4
 set decode_channel 9.72
+
+# Macros of neighbouring pairs stood 8 nm apart, closer than the spacing of their M1 to M3
+# obstructions (and of the tables' full M4 obstruction, 72 nm as a wide shape), which left the
+# router 124 markers between them. Pair pitches leave at least this much between backs.
+set back_gap 0.1
 
 # The SRAM pins are 24 nm squares on M4 at the west edge, 76 nm from the M4 obstruction. The router
 # reaches them cleanly along M4 when they lie halfway between two M5 tracks; within 8 nm of a track it
@@ -28,9 +33,9 @@ set pin_track 0.048
 set pin_track_offset 0.036
 set bank_lift 4.32
 
-# Macros block M1 to M4, so only M6 crosses the bank row from west to east. Gaps between the row
-# groups let M2 and M4 through as well, where the first global route overflowed at the seams.
-set row_group_gap 4.32
+# Macros block M1 to M4, so only M6 crosses the bank row from west to east, and it was full over
+# the whole row. The gaps between row groups let M2 and M4 through as well.
+set row_group_gap 8.64
 set link_gap 10.8
 
 # conn_table, calendar and queue_state in at most two rows along the north edge
@@ -104,12 +109,11 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_SL
 set hold_margin 0
 set slew_margin 20
 
-# routing: pairs of layers and the share of their capacity kept back for detailed routing; M6 and M7
-# carry the long runs over the macros, where no pins or vias below need the room
-set routing_adjustment {M2-M5 0.20 M6-M7 0.10}
+# routing: pairs of layers and the share of their capacity kept back for detailed routing. A gcell
+# holds 8 or 9 tracks of M6, so any share kept back on M6 costs a whole track, and over the bank row,
+# where M6 alone crosses the macros, that track was the overflow. M6 and M7 carry the long runs over
+# the macros, where no pins or vias below need the room.
+set routing_adjustment {M2-M5 0.10 M6-M7 0.0}
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# The global routes keep a residue at the pin edges of the bank macros, one to five tracks a gcell and
-# 60 to 330 in all, which five placements and layer settings did not remove. Detailed routing is judged
-# by its own violations there.
-set overflow_allowed 400
+set overflow_allowed 0

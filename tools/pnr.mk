@@ -17,6 +17,10 @@ PNR_STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_global_pla
   5_scan_chains:scan_chains 6_detail_place:detail_place 7_clock_tree:clock_tree \
   8_global_route:global_route 9_detail_route:detail_route final:final
 
+# the top patches its routed layout in an ECO stage, from which fill, final reports and GDS follow
+PNR_STAGES_osux_top := $(filter-out final:final,$(PNR_STAGES)) 10_eco:eco final:final
+pnr_stages = $(or $(PNR_STAGES_$(1)),$(PNR_STAGES))
+
 # corners timed at each stage, one session each; placement is timed at SS alone
 PNR_CORNERS_6_detail_place := ss
 PNR_CORNERS_7_clock_tree := ss ff
@@ -29,6 +33,10 @@ PNR_TIMED_STAGES := 6_detail_place 7_clock_tree 8_global_route final
 PNR_CTS_ARGS_osux_port ?= -max_skew 40
 PNR_CTS_ARGS_osux_top ?= -max_skew 60
 
+# the top's ECO repairs keep routed cells where they are, and hold buffers go to failing ends only
+PNR_ECO_ARGS_osux_top ?= -skip_cell_moves -skip_placing_again
+PNR_ECO_HOLD_ARGS_osux_top ?= -hold_missed_only
+
 PNR_CELL_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 PNR_CELL_GDS := $(foreach tag,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 PNR_PORT_VIEWS := $(PNR_BUILD)/osux_port/views/osux_port.lef $(foreach corner,ss tt ff,$(PNR_BUILD)/osux_port/views/osux_port_$(corner).lib)
@@ -39,7 +47,8 @@ define pnr_run
 	@mkdir -p $(PNR_BUILD)/$(1)/reports $(PNR_BUILD)/$(1)/logs
 	@cd $(PNR_ROOT) && start=$$(date +%s.%N) && \
 	  PNR_DESIGN=$(1) PNR_OUT=$(PNR_BUILD)/$(1) PNR_THREADS=$(PNR_THREADS) PNR_SDC_DIR=$(PNR_SDC_DIR) \
-	  PNR_SYNTH_DIR=$(PNR_SYNTH)/$(1) PNR_PARTITION_VIEWS=$(PNR_BUILD)/osux_port/views PNR_CTS_ARGS="$(PNR_CTS_ARGS_$(1))" $(4) \
+	  PNR_SYNTH_DIR=$(PNR_SYNTH)/$(1) PNR_PARTITION_VIEWS=$(PNR_BUILD)/osux_port/views PNR_CTS_ARGS="$(PNR_CTS_ARGS_$(1))" \
+	  PNR_ECO_ARGS="$(PNR_ECO_ARGS_$(1))" PNR_ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS_$(1))" $(4) \
 	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_BUILD)/$(1)/logs/$(2).log flow/$(1)/$(3).tcl \
 	    > $(PNR_BUILD)/$(1)/logs/$(2).out 2>&1 || { tail -20 $(PNR_BUILD)/$(1)/logs/$(2).log; exit 1; } ; \
 	  end=$$(date +%s.%N) && \
@@ -82,8 +91,8 @@ endef
 
 # $(1) level, $(2) inputs of the floorplan, $(3) macro LEFs, $(4) block GDS, $(5) empty cells, $(6) resolution, $(7) size
 define pnr_level
-$(call pnr_stage,$(1),$(word 1,$(PNR_STAGES)),,$(wildcard $(PNR_SYNTH)/$(1)/*.v) $(2))
-$(foreach index,2 3 4 5 6 7 8 9 10,$(eval $(call pnr_stage,$(1),$(word $(index),$(PNR_STAGES)),$(word 1,$(subst :, ,$(word $(shell expr $(index) - 1),$(PNR_STAGES)))))))
+$(call pnr_stage,$(1),$(word 1,$(call pnr_stages,$(1))),,$(wildcard $(PNR_SYNTH)/$(1)/*.v) $(2))
+$(foreach index,$(wordlist 1,$(words $(wordlist 2,99,$(call pnr_stages,$(1)))),2 3 4 5 6 7 8 9 10 11 12),$(eval $(call pnr_stage,$(1),$(word $(index),$(call pnr_stages,$(1))),$(word 1,$(subst :, ,$(word $(shell expr $(index) - 1),$(call pnr_stages,$(1))))))))
 $(foreach stage,$(PNR_TIMED_STAGES),$(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_CORNERS_$(stage)),$(eval $(call pnr_timing,$(1),$(stage),$(mode),$(corner))))))
 $(call pnr_gds,$(1),$(3),$(4),$(5))
 $(call pnr_image,$(1),$(PNR_BUILD)/$(1)/6_detail_place.def,$(PNR_IMAGES)/$(1)_placed.png,$(3),$(6),$(7),0)

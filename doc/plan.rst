@@ -535,6 +535,15 @@ one-hot select, and the engine can start the enqueue in that same cycle. An
 ig_abort after allocation sends the slot to the engine as a discard, which
 frees it.
 
+port_in has two enqueue entries: the one it requests and one waiting behind
+it. A frame that ends before the previous enqueue was acknowledged goes into
+the waiting entry, and it is requested in the second cycle after the
+acknowledge. Only a last sixth or an abort that finds both entries taken
+waits. With a single entry, the last sixth of a port's next frame waited for
+the acknowledge whenever eight ports ended frames together at one egress
+port, and in the bench's align run that wait reached 28 cycles and the
+ingress crossing buffers overflowed.
+
 Queue engines
 ~~~~~~~~~~~~~
 

@@ -103,6 +103,12 @@ module port_in (
   logic frame_done;
   logic enq_load;
   logic enq_pending;
+  logic enq_waiting;
+  logic       wait_discard;
+  logic [2:0] wait_egress;
+  logic [7:0] wait_queue;
+  logic [8:0] wait_slot;
+  logic [7:0] wait_tpn;
 
   logic        next_present;
   logic        next_decided;
@@ -252,9 +258,10 @@ module port_in (
   assign head_end = head_abort | head_last;
 
   // Only registered state decides a drop, to keep enq_ack off the head's
-  // enables. An abort therefore waits one cycle more after an enqueue.
+  // enables. An abort therefore waits one cycle more when both enqueue
+  // entries are taken.
   assign drop = ~wr_req & head_valid & head_decided
-              & (~accept_now | (head_abort & ~enq_pending));
+              & (~accept_now | (head_abort & ~enq_waiting));
   assign pop = wr_gnt | drop;
   assign move = (queue_count != 2'd0) & (~head_valid | pop);
 
@@ -341,11 +348,12 @@ module port_in (
   assign next_decided = decision_kept != 3'd0;
   assign next_accept = frame_done ? accept_following : accept_now;
 
-  // The last sixth waits until no enqueue is pending, so that its grant can
-  // always load the frame's enqueue. A frame's end is never followed at once
-  // by a last sixth, so enq_load need not be looked at here.
+  // The last sixth waits while an enqueue waits behind the requested one,
+  // so that its grant can always load the frame's enqueue. A frame's end is
+  // never followed at once by a last sixth, so enq_load need not be looked
+  // at here.
   assign request = next_present & next_decided & next_accept & ~next_abort
-                 & (~next_last | ~enq_pending);
+                 & (~next_last | ~enq_waiting);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -373,33 +381,54 @@ module port_in (
     end
   end
 
-  // enqueue
-  // enq_pending is a copy of enq_req for the loads inside port_in, so that
-  // enq_req drives only the engines.
+  // enqueue, one requested and one waiting behind it
+  // A frame that ends while its port's enqueue is still unacknowledged waits
+  // in a second entry, so that the port keeps writing while the engine
+  // works through eight ports that ended frames together. enq_pending is a
+  // copy of enq_req for the loads inside port_in, so that enq_req drives
+  // only the engines. The waiting entry is requested in the second cycle
+  // after the acknowledge, as early as a new frame's enqueue could be.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_req <= 1'b0;
       enq_pending <= 1'b0;
-    end else if (enq_load) begin
-      enq_req <= 1'b1;
-      enq_pending <= 1'b1;
-    end else if (enq_ack) begin
-      enq_req <= 1'b0;
-      enq_pending <= 1'b0;
+      enq_waiting <= 1'b0;
+    end else if (~enq_pending) begin
+      enq_req <= enq_load | enq_waiting;
+      enq_pending <= enq_load | enq_waiting;
+      enq_waiting <= 1'b0;
+    end else begin
+      if (enq_ack) begin
+        enq_req <= 1'b0;
+        enq_pending <= 1'b0;
+      end
+      if (enq_load) begin
+        enq_waiting <= 1'b1;
+      end
     end
   end
 
-  // The fields follow the head's decision while no enqueue is pending, so
-  // neither the late frame_done nor enq_ack is their enable. A frame's end
-  // never meets a pending enqueue (enqueue_free), and the engines read the
-  // fields only with enq_req.
+  // Each entry follows the head's decision while it is free, so neither the
+  // late frame_done nor enq_ack is an enable. A frame's end never meets two
+  // taken entries (enqueue_free), and the engines read the fields only with
+  // enq_req.
+  always_ff @(posedge clk) begin
+    if (~enq_waiting) begin
+      wait_discard <= head_abort;
+      wait_egress <= egress_now;
+      wait_queue <= queue_now;
+      wait_slot <= slot_now;
+      wait_tpn <= tpn_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (~enq_pending) begin
-      enq_discard <= head_abort;
-      enq_egress <= egress_now;
-      enq_queue <= queue_now;
-      enq_slot <= slot_now;
-      enq_tpn <= tpn_now;
+      enq_discard <= enq_waiting ? wait_discard : head_abort;
+      enq_egress <= enq_waiting ? wait_egress : egress_now;
+      enq_queue <= enq_waiting ? wait_queue : queue_now;
+      enq_slot <= enq_waiting ? wait_slot : slot_now;
+      enq_tpn <= enq_waiting ? wait_tpn : tpn_now;
     end
   end
 
@@ -419,6 +448,6 @@ module port_in (
   ack_while_requested: assert property (@(posedge clk) disable iff (!rst_n)
     enq_ack |-> enq_req);
   enqueue_free: assert property (@(posedge clk) disable iff (!rst_n)
-    enq_load |-> !enq_req);
+    enq_load |-> !enq_waiting);
 
 endmodule

@@ -133,7 +133,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 8.0,
       "target_ns": 8.0
     }
   ],
@@ -207,7 +207,7 @@
       "+test=mixed",
       "+test=oversub",
       "+test=throttle",
-      "+test=queue",
+      "+test=queue +scan_ns=8",
       "+test=reset_alone",
       "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12",

@@ -24,6 +24,8 @@ module osux_line_agent #(
   int rx_gap;
   int sweep_gap;
   bit follow_now;
+  bit from_script;
+  int script_gap;
 
   logic [127:0] tx_words[FRAME_WORDS];
   int tx_count;
@@ -68,7 +70,7 @@ module osux_line_agent #(
     return tpn;
   endfunction
 
-  function automatic void begin_frame(osux_traffic settings, bit force_data);
+  function automatic void begin_frame(osux_traffic settings, int kind);
     int roll;
     int tpn;
     logic [3:0] frame_type;
@@ -81,23 +83,30 @@ module osux_line_agent #(
     frame_type = 4'h1;
     bad_crc = 0;
     tpn = 0;
-    roll = force_data ? 1000 : rng.below(1000);
 
-    if (roll < settings.crc_error_per_mille) begin
+    if (kind == KIND_CRC_ERROR) begin
       bad_crc = 1;
       tpn = next_tpn(settings);
-    end else if ((roll -= settings.crc_error_per_mille) < settings.idle_per_mille) begin
+    end else if (kind == KIND_IDLE) begin
       frame_type = 4'h0;
-    end else if ((roll -= settings.idle_per_mille) < settings.odd_type_per_mille) begin
-      frame_type = 4'(rng.range(2, 15));
-      tpn = next_tpn(settings);
-    end else if ((roll -= settings.odd_type_per_mille) < settings.miss_per_mille && settings.miss_tpns.size() > 0) begin
-      tpn = settings.miss_tpns[rng.below(settings.miss_tpns.size())];
-    end else if ((roll -= settings.miss_per_mille) < settings.truncate_per_mille) begin
-      tpn = next_tpn(settings);
-      rx_length = rng.range(3, FRAME_WORDS - 1);
     end else begin
-      tpn = next_tpn(settings);
+      roll = kind == KIND_RANDOM ? rng.below(1000) : 1000;
+      if (roll < settings.crc_error_per_mille) begin
+        bad_crc = 1;
+        tpn = next_tpn(settings);
+      end else if ((roll -= settings.crc_error_per_mille) < settings.idle_per_mille) begin
+        frame_type = 4'h0;
+      end else if ((roll -= settings.idle_per_mille) < settings.odd_type_per_mille) begin
+        frame_type = 4'(rng.range(2, 15));
+        tpn = next_tpn(settings);
+      end else if ((roll -= settings.odd_type_per_mille) < settings.miss_per_mille && settings.miss_tpns.size() > 0) begin
+        tpn = settings.miss_tpns[rng.below(settings.miss_tpns.size())];
+      end else if ((roll -= settings.miss_per_mille) < settings.truncate_per_mille) begin
+        tpn = next_tpn(settings);
+        rx_length = rng.range(3, FRAME_WORDS - 1);
+      end else begin
+        tpn = next_tpn(settings);
+      end
     end
 
     if (frame_type == 4'h0) begin
@@ -143,7 +152,16 @@ module osux_line_agent #(
         rx_frame = null;
       end
       rx_gap = 0;
-      begin_frame(settings, 1);
+      begin_frame(settings, KIND_DATA);
+      from_script = 0;
+    end
+
+    if (rx_frame == null && settings.script_kinds.size() > 0 && (rx_gap == 0 || follow_now)) begin
+      begin_frame(settings, settings.script_kinds.pop_front());
+      rx_length = settings.script_lengths.pop_front();
+      script_gap = settings.script_gaps.pop_front();
+      from_script = 1;
+      follow_now = 0;
     end
 
     if (rx_frame == null) begin
@@ -164,7 +182,8 @@ module osux_line_agent #(
         rx_busy[PORT] = 0;
         return;
       end
-      begin_frame(settings, follow_now);
+      begin_frame(settings, follow_now ? KIND_DATA : KIND_RANDOM);
+      from_script = 0;
       follow_now = 0;
       if (settings.frames_left > 0)
         settings.frames_left--;
@@ -194,9 +213,12 @@ module osux_line_agent #(
     word_index[PORT] = rx_index % FRAME_WORDS;
     if (rx_index == rx_length) begin
       model.rx_end(rx_frame, $realtime);
-      follow_now = rx_length < FRAME_WORDS;
+      follow_now = rx_length < FRAME_WORDS && !from_script;
       rx_frame = null;
-      rx_gap = follow_now ? 0 : next_gap(settings);
+      if (from_script)
+        rx_gap = script_gap;
+      else
+        rx_gap = follow_now ? 0 : next_gap(settings);
     end
   endfunction
 
@@ -282,6 +304,8 @@ module osux_line_agent #(
     rx_gap = 0;
     sweep_gap = 0;
     follow_now = 0;
+    from_script = 0;
+    script_gap = 0;
     tx_count = 0;
     tx_in_frame = 0;
     tx_synced = 0;

@@ -747,6 +747,52 @@ module osux_tb;
     end
   endtask
 
+  task automatic read_ingress_counts(output int frames[PORTS], output int drops[PORTS], output int aborts[PORTS]);
+    logic [31:0] value;
+    for (int port = 0; port < PORTS; port++) begin
+      read_reg(port_addr(port, RX_FRAMES), value);
+      frames[port] = int'(value);
+      read_reg(port_addr(port, RX_FULL_DROPS), value);
+      drops[port] = int'(value);
+      read_reg(port_addr(port, ABORTS), value);
+      aborts[port] = int'(value);
+    end
+  endtask
+
+  task automatic wait_scripts();
+    realtime give_up;
+    bit busy;
+    give_up = $realtime + 5000.0;
+    do begin
+      #(10.0);
+      busy = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (traffic[port].script_kinds.size() > 0 || rx_busy[port])
+          busy = 1;
+      end
+    end while (busy && $realtime < give_up);
+    if (busy)
+      model.fail("BENCH", "the lines did not finish their frame scripts within 5 us");
+  endtask
+
+  // line resets of minimum length on several ports at once, each waiting for its egress to open
+  int resets_done;
+
+  task automatic line_reset_ports(int first, int last);
+    resets_done = 0;
+    for (int port = first; port <= last; port++) begin
+      fork
+        automatic int index = port;
+        begin
+          line_reset(index, 40.0, 0, 0);
+          resets_done++;
+        end
+      join_none
+    end
+    while (resets_done < last - first + 1)
+      #(10.0);
+  endtask
+
   // sustained load, the figure and the activity for power
   task automatic run_workload();
     int queues[$];
@@ -857,8 +903,46 @@ module osux_tb;
       if (end_count[port] != start_count[port])
         model.fail("DR-12", $sformatf("TX_UNDERRUNS of port %0d rose from %0d to %0d after warm-up", port, start_count[port], end_count[port]));
     end
+    fill_and_sweep();
     drain(4000.0);
     check_all_counters(0);
+  endtask
+
+  // The eight default slot limits fit in the buffer together, so every egress
+  // must reach its limit while all are held. The upper four are then swept by
+  // line resets of minimum length, with frames in nine queues each (queue 255
+  // among them) and slots spread over the whole buffer, while the lower four
+  // drain and compete with the sweeps for the link memories.
+  task automatic fill_and_sweep();
+    int reached;
+    logic [31:0] value;
+    for (int port = 0; port < PORTS; port++) begin
+      model.may_fill[port] = 1;
+      traffic[port].ready_hold_low = 1;
+    end
+    for (int egress = 4; egress < PORTS; egress++)
+      set_conn(egress, 64 + egress, 1, egress, 255, 8 * egress + egress);
+    for (int port = 0; port < PORTS; port++) begin
+      wait_queued(port, SLOT_LIMIT_DEFAULT, 3000.0, reached);
+      if (reached < SLOT_LIMIT_DEFAULT)
+        model.fail("DR-3", $sformatf("egress %0d reached only %0d of its %0d slots while every egress was held", port, reached, SLOT_LIMIT_DEFAULT));
+    end
+    $display("bench: every egress holds its slot limit at %0.1f ns", $realtime);
+    stop_all_traffic();
+    #(200.0);
+
+    for (int port = 0; port < 4; port++)
+      traffic[port].ready_hold_low = 0;
+    line_reset_ports(4, PORTS - 1);
+    for (int port = 4; port < PORTS; port++) begin
+      read_reg(port_addr(port, QUEUED), value);
+      if (value[8:0] != 0)
+        model.fail("DR-15", $sformatf("egress %0d holds %0d frames after its sweep, with no traffic", port, value[8:0]));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      model.may_fill[port] = 0;
+      traffic[port].ready_hold_low = 0;
+    end
   endtask
 
   task automatic apb_register_checks();
@@ -1036,7 +1120,70 @@ module osux_tb;
       model.fail("LATENCY", $sformatf("sof to sof latency %0.2f ns through an idle switch, bound %0.2f ns", latency_max, latency_bound));
 
     drain(2000.0);
+    cut_checks();
+    drain(2000.0);
     check_all_counters(1);
+  endtask
+
+  // Every frame accepted at word 0 reaches the top and a cut one ends with an
+  // abort, also when it is cut right after word 0 or by a frame that is not
+  // accepted. The short frames are not counted per frame elsewhere, because a
+  // run of them at 100G may be dropped at word 0, so they are counted here by
+  // totals.
+  task automatic cut_checks();
+    int frames_before[PORTS];
+    int drops_before[PORTS];
+    int aborts_before[PORTS];
+    int frames_after[PORTS];
+    int drops_after[PORTS];
+    int aborts_after[PORTS];
+    int gap;
+    int data_frames;
+    logic [31:0] value;
+
+    reset_traffic();
+    for (int port = 0; port < PORTS; port++)
+      set_tpns(port, '{10 + port});
+    read_ingress_counts(frames_before, drops_before, aborts_before);
+    data_frames = 15;
+    for (int port = 0; port < PORTS; port++) begin
+      gap = rate_10g[port] ? 16 : 150;
+      traffic[port].add_frame(KIND_DATA, 1, 0);
+      traffic[port].add_frame(KIND_IDLE, FRAME_WORDS, gap);
+      for (int index = 0; index < 12; index++)
+        traffic[port].add_frame(KIND_DATA, 1, index == 11 ? gap : 0);
+      traffic[port].add_frame(KIND_DATA, FRAME_WORDS, gap);
+      traffic[port].add_frame(KIND_DATA, 5, 0);
+      traffic[port].add_frame(KIND_CRC_ERROR, FRAME_WORDS, gap);
+    end
+    wait_scripts();
+    #(300.0);
+    read_ingress_counts(frames_after, drops_after, aborts_after);
+    for (int port = 0; port < PORTS; port++) begin
+      int accepted;
+      accepted = frames_after[port] - frames_before[port];
+      $display("bench: port %0d: %0d of %0d data frames reached the top, %0d dropped at word 0, %0d aborts", port, accepted, data_frames, drops_after[port] - drops_before[port], aborts_after[port] - aborts_before[port]);
+      if (accepted + drops_after[port] - drops_before[port] != data_frames)
+        model.fail("CUT", $sformatf("port %0d: RX_FRAMES rose by %0d and RX_FULL_DROPS by %0d for %0d data frames", port, accepted, drops_after[port] - drops_before[port], data_frames));
+      if (aborts_after[port] - aborts_before[port] != accepted - 1)
+        model.fail("CUT", $sformatf("port %0d: ABORTS rose by %0d for %0d cut frames that reached the top", port, aborts_after[port] - aborts_before[port], accepted - 1));
+    end
+
+    // a whole frame last, so that the line reset finds no frame open
+    for (int port = 0; port < PORTS; port++)
+      traffic[port].add_frame(KIND_DATA, FRAME_WORDS, rate_10g[port] ? 16 : 150);
+    wait_scripts();
+    #(300.0);
+    for (int port = 0; port < PORTS; port++) begin
+      read_reg(port_addr(port, ABORTS), value);
+      aborts_before[port] = int'(value);
+    end
+    line_reset_ports(0, PORTS - 1);
+    for (int port = 0; port < PORTS; port++) begin
+      read_reg(port_addr(port, ABORTS), value);
+      if (int'(value) != aborts_before[port])
+        model.fail("CUT", $sformatf("port %0d: ABORTS went from %0d to %0d over a line reset of a quiet line", port, aborts_before[port], value));
+    end
   endtask
 
   // oversubscribed egress, egress held in line reset, slow egress ports at their limits
@@ -1206,7 +1353,51 @@ module osux_tb;
     #(1000.0);
     drain(4000.0);
     check_all_counters(0);
+    if ($value$plusargs("scan_ns=%f", scan_period))
+      scan_clock_check();
   endtask
+
+  // scan mode
+
+  real scan_period;
+  bit scan_watch;
+  realtime scan_rise_time;
+  int scan_moves [PORTS];
+
+  // In scan mode every flop is on scan_clk, so a line output may move only at
+  // a rising edge of scan_clk, never at an edge of the line clocks, which keep
+  // running. The switch to scan mode is made at the end of the run.
+  task automatic scan_clock_check();
+    bench_live = 0;
+    scan_en = 0;
+    scan_mode = 1;
+    for (int port = 0; port < PORTS; port++)
+      scan_moves[port] = 0;
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      #(scan_period / 2.0);
+      scan_clk = 1;
+      scan_rise_time = $realtime;
+      if (cycle == 4)
+        scan_watch = 1;
+      #(scan_period / 2.0);
+      scan_clk = 0;
+    end
+    scan_watch = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (scan_moves[port] == 0)
+        model.fail("SCAN", $sformatf("tx%0d did not move in 36 scan_clk cycles, so its clock was not seen", port));
+    end
+  endtask
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_scan_watch
+    always @(tx_data[n] or tx_sof[n] or tx_valid[n]) begin
+      if (scan_watch) begin
+        scan_moves[n]++;
+        if ($realtime - scan_rise_time > 0.05)
+          model.fail("SCAN", $sformatf("tx%0d moved %0.3f ns after the last scan_clk rise, in scan mode", n, $realtime - scan_rise_time));
+      end
+    end
+  end
 
   // rings inside each rate group, the last slow_ports ports at 10G, and a little traffic across them
   task automatic setup_rings(input int slow_ports, output int cal_last_values[PORTS], output bit rates[PORTS], output int limits[PORTS]);
@@ -1450,6 +1641,8 @@ module osux_tb;
     apb_pwdata = '0;
     scan_clk = 0;
     scan_mode = 0;
+    scan_watch = 0;
+    scan_rise_time = 0.0;
     scan_en = 0;
     scan_in = '0;
     apb_count = 0;

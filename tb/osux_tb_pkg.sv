@@ -29,6 +29,12 @@ package osux_tb_pkg;
     endfunction
   endclass
 
+  // kinds of a frame that a line is told to send
+  localparam int KIND_RANDOM = -1;
+  localparam int KIND_DATA = 0;
+  localparam int KIND_CRC_ERROR = 1;
+  localparam int KIND_IDLE = 2;
+
   // what one line offers and how its egress is drained
   class osux_traffic;
     bit active;
@@ -51,6 +57,11 @@ package osux_tb_pkg;
     int ready_low_max;
     bit ready_hold_low;
 
+    // frames sent ahead of all other traffic, each followed by its gap in port cycles
+    int script_kinds[$];
+    int script_lengths[$];
+    int script_gaps[$];
+
     function new();
       active = 0;
       valid_per_mille = 1000;
@@ -69,6 +80,12 @@ package osux_tb_pkg;
       ready_low_start_per_mille = 0;
       ready_low_max = 0;
       ready_hold_low = 0;
+    endfunction
+
+    function void add_frame(int kind, int length, int gap);
+      script_kinds.push_back(kind);
+      script_lengths.push_back(length);
+      script_gaps.push_back(gap);
     endfunction
 
     // gap of g idle cycles between frames so that the line carries the given share

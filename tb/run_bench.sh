@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=${BENCH_BUILD:-build/bench/run}
 design=${DESIGN_JSON:-}
-threads=2
+threads=${BENCH_THREADS:-2}
 budget_s=40
 
 if [ -z "$design" ]; then

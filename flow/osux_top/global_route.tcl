@@ -32,13 +32,30 @@ global_route -verbose -congestion_report_file $report_dir/congestion_repaired.rp
 estimate_parasitics -global_routing
 
 # the report is written only where the route left markers
-set overflow 0
-if {[[ord::get_db_block] findMarkerCategory "Global route"] ne "NULL"} {
-  set channel [open $report_dir/congestion_repaired.rpt]
-  foreach {-> tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
-    incr overflow $tracks
+proc route_overflow {report} {
+  set overflow 0
+  if {[[ord::get_db_block] findMarkerCategory "Global route"] ne "NULL"} {
+    set channel [open $report]
+    foreach {-> tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+      incr overflow $tracks
+    }
+    close $channel
   }
-  close $channel
+  return $overflow
+}
+set overflow [route_overflow $report_dir/congestion_repaired.rpt]
+
+# A residue of a few tracks after repair is routed again with more rounds of rip-up and reroute
+# before detailed routing may start; the new netlist left one track on M3 beside the east slot links.
+if {$overflow > 0} {
+  log_step "global routes after repair overflow by $overflow tracks, routed again"
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -verbose -congestion_iterations 200 -congestion_report_file $report_dir/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  set overflow [route_overflow $report_dir/congestion_repaired.rpt]
 }
 set channel [open $report_dir/overflow.txt w]
 puts $channel $overflow

@@ -119,3 +119,33 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - (this table)
+   * - first routed top, gaps in the bank row
+     - top
+     - GDS
+     - -65.9 (estimated wires)
+     - -17,992
+     - +3 (FF)
+     - 125
+     - 277
+     - \-
+     - top-global-route, top-clock-tree
+   * - top routed clean, first netlist
+     - top
+     - ECO and GDS
+     - -33.4 (extracted)
+     - -1,267
+     - +6.1 (FF)
+     - 0
+     - 0
+     - \-
+     - top-route-clean
+   * - timing fixes of the queue engine, allocator and port_in merged
+     - top
+     - detailed placement
+     - +42.4
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - (this table)

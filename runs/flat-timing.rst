@@ -248,3 +248,32 @@ Open
 - TNS and failing counts take the worst path of each endpoint within the
   window. Paths bounded by set_max_delay are compared with the top's report
   under their capture clock, where the top's report keeps them apart.
+
+Routed top on the merged RTL
+----------------------------
+
+``make -j 2 flat-timing flat-clock`` on the routed top of commit d04ce61,
+with the top's extracted SPEF of each mode and corner and the partition's
+SPEF in each of the eight instances:
+
+.. code-block:: text
+
+   mode  corner   group  setup_wns_ps  setup_tns_ps  setup_failing  hold_wns_ps  hold_tns_ps  hold_failing
+   otu4      ss  inside          75.8           0.0              0         14.9          0.0             0
+   otu4      ss  across          73.4           0.0              0         69.4          0.0             0
+   otu4      ss     top          48.9           0.0              0         24.9          0.0             0
+   otu4      ff  inside          >300           0.0              0          5.3          0.0             0
+   otu4      ff  across          >300           0.0              0         25.4          0.0             0
+   otu4      ff     top         232.1           0.0              0          7.3          0.0             0
+   scan      ff  inside          >300           0.0              0        -26.0      -2627.0           334
+   scan      ff  across          >300           0.0              0         -8.6         -9.4             2
+   scan      ff     top          >300           0.0              0          7.3          0.0             0
+
+otu2 gives the otu4 figures within 0.6 ps. The functional modes meet at both
+corners. In scan mode at FF the partitions miss hold inside, on shift paths
+between their two trees, because the top brings scan_clk to each
+partition's core_clk pin about 7 ps later than to its port_clk pin at FF
+(85.6 to 86.1 ps against 78.4 to 80.1 ps at the first registers); neither
+level's own timing can show it. The clock check passed: core_clk over the
+whole hierarchy (73,509 sinks) arrives at 316.8 to 356.0 ps with 39.2 ps of
+skew at SS, and 215.2 to 255.1 ps with 39.9 ps at FF.

@@ -89,6 +89,12 @@ from = ["scan_in"]
 to = ["u_port*.scan_in"]
 reason = "scan shift data into the partitions' chains; in scan mode scan_clk clocks every flop on both levels and the SDC times the pins against it, and in the functional modes scan_en is low, so the scan inputs of the flops are not selected"
 
+# inputs that the interface description names as ignored
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_penable"]
+reason = "registers are word-wide, so the byte address bits [1:0] are ignored; protection types are accepted and ignored; the bridge starts each access from psel in the setup phase and ends it with pready, so penable, which only follows psel in every APB transfer, is not needed"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_from_ns"

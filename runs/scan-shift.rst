@@ -221,3 +221,13 @@ Not checked
   setup or hold violation shows only if it changes a shifted bit.
 - The rate clocks were held low at the top. They run the multiplexers'
   synchronizers in scan mode, which are on no chain.
+
+Routed netlists after the last RTL changes
+------------------------------------------
+
+``make scan-sim`` on the routed top of commit d04ce61 and the partition: the
+partition's 4 chains and the top's 40 follow at their traced lengths and
+polarities (top chains 0 to 6 of 3,927 or 3,928 flops, chain 7 of 92, and
+chains 8 to 39 through the partitions), 4,360 shift cycles in 27 s at zero
+delay. ``make mux-sim`` on the same top passes on all eight ports at zero
+delay (shortest phase 572.4 ps, no rate check wrong).

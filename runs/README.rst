@@ -149,3 +149,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - (this table)
+   * - first whole sign-off, routed top (not ended)
+     - top
+     - sign-off
+     - +48.9 (flow)
+     - 0
+     - +7.3 (flow)
+     - 1
+     - 0 (router)
+     - \-
+     - top-signoff-first

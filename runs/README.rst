@@ -149,7 +149,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - (this table)
-   * - first whole sign-off, routed top (not ended)
+   * - first whole sign-off, routed top (stopped at its time-out)
      - top
      - sign-off
      - +48.9 (flow)

@@ -4,8 +4,9 @@ Top, first whole sign-off run
 The routed top of commit d04ce61 (merged RTL, routed with no router
 violations) was given its first whole sign-off run,
 ``signoff run -j 3 --record signoff/osux_top.toml --out build/signoff/osux_top``,
-started beside the CI run. At the landing it had run for 70 minutes and had
-not ended. The checks it had reported:
+started beside the CI run under a time-out of 7,000 s. It reached that
+time-out and was stopped with no verdict, while its drc, routing and timing
+checks were still running. The checks it had reported:
 
 .. code-block:: text
 
@@ -34,6 +35,6 @@ to the cells' pins only, since the kit has no LVS deck. Coverage left four
 points uncovered (``coverage/uncovered.txt``).
 
 The layout checks (macros, grid, routing, power, ir, drc, corners,
-parasitics, slack, clocks, electrical, levels) and record had not reported,
+parasitics, slack, clocks, electrical, levels) and record never reported,
 so they stay in the pending list with that reason, and runs/signoff.csv has
 no top row yet.

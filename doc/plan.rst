@@ -176,6 +176,17 @@ partition's own constraints, ``port_clk`` carries otu4_clk or otu2_clk by
 mode, and in scan mode one clock, scan_clk, is created on both core_clk and
 port_clk. The partition's Liberty views are therefore the same at both rates.
 
+The top reaches the two pins by different trees, the core_clk tree and the
+port clock multiplexer, so in scan mode the pins do not switch together: on
+the routed top of commit d04ce61 core_clk arrived about 47 ps after port_clk
+at FF. The partition therefore keeps hold in scan mode with its two clock
+pins up to 60 ps apart either way, and with its scan inputs changing up to
+20 ps before the mean clock arrival that its own constraints assume. Its
+layout flow repairs against a copy of the scan constraints that says so (a
+clock on each pin, 60 ps more hold uncertainty between them); sign-off reads
+only the constraints above, and the margin is checked by flat timing of both
+levels.
+
 Resets
 ------
 

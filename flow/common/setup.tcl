@@ -77,17 +77,23 @@ proc read_scenes {modes} {
     }
   }
   set_mode [lindex $modes 0]
-  if {[info exists ::scenes]} {
-    return
+  if {![info exists ::scenes]} {
+    set ::scenes {}
   }
-  set ::scenes {}
+  # a later call may bring a mode that the first did not have, such as a repair-only mode after the tree
+  set added {}
   foreach mode $modes {
     foreach corner $::corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [concat [corner_libs $corner] [macro_libs $corner]]
-      lappend ::scenes ${mode}_$corner
+      if {"${mode}_$corner" ni $::scenes} {
+        define_scene ${mode}_$corner -mode $mode -liberty [concat [corner_libs $corner] [macro_libs $corner]]
+        lappend ::scenes ${mode}_$corner
+        lappend added ${mode}_$corner
+      }
     }
   }
-  log_step "scenes $::scenes"
+  if {[llength $added]} {
+    log_step "scenes $::scenes"
+  }
 }
 
 proc save_stage {stage} {
@@ -131,13 +137,26 @@ proc read_mode_sdc {mode {without_drivers 0} {scene_mode ""}} {
   if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
   }
-  set ::SIGNOFF_MODE $mode
-  set ::env(SIGNOFF_MODE) $mode
-  set ::sdc_mode $mode
-  set sdc [mode_sdc $mode]
+  # a repair-only mode of the settings (derived_modes) reads its base mode's SDC through a procedure
+  # that rewrites it; sign-off never reads such a mode
+  set base $mode
+  if {[info exists ::derived_modes] && [dict exists $::derived_modes $mode]} {
+    set base [dict get $::derived_modes $mode]
+  }
+  set ::SIGNOFF_MODE $base
+  set ::env(SIGNOFF_MODE) $base
+  set ::sdc_mode $base
+  set sdc [mode_sdc $base]
   set channel [open $sdc]
   set text [read $channel]
   close $channel
+  if {$base ne $mode} {
+    set text [derive_sdc_$mode $text]
+    set sdc $::out_dir/${::design}_$mode.derived.sdc
+    set channel [open $sdc w]
+    puts $channel $text
+    close $channel
+  }
 
   # the timing view must not carry the port driver into every arc
   if {$without_drivers} {

@@ -11,7 +11,7 @@ clock_tree_synthesis -buf_list $clock_buffers {*}[setting PNR_CTS_ARGS]
 
 # port budgets count from the mean register arrival once the tree stands
 set clock_tree_built 1
-read_scenes $repair_modes
+read_scenes $after_tree_modes
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 
 load_stage 7_clock_tree $repair_corners
 set clock_tree_built 1
-read_scenes $repair_modes
+read_scenes $after_tree_modes
 set_wire_values
 restrict_cells
 

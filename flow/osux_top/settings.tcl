@@ -100,7 +100,10 @@ proc partition_view {kind {corner ss}} {
 
 # clock tree and repair, with SS for setup and FF for hold, in the main mode and in scan shift
 set repair_corners {ss ff}
-set repair_modes {otu4 scan}
+# otu2 differs from otu4 only in the line clocks, but its port budgets count from the otu2 trees:
+# left out, the top missed hold by 0.4 ps at FF on one tx output at the end, and by up to 2.9 ps on
+# 41 after the tree
+set repair_modes {otu4 otu2 scan}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # an SRAM clock pin loads 25 fF, as much as 50 flops, so each SRAM leaf gets a leaf-sized buffer
 set sram_clock_buffer BUFx16f_ASAP7_75t_SL

@@ -159,3 +159,33 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0 (router)
      - \-
      - top-signoff-first
+   * - layouts of d258b3b rebuilt on a new machine
+     - both
+     - GDS
+     - +48.9 (flow)
+     - 0
+     - +7.3 (flow); flat scan -26.0
+     - 1
+     - 0 (router)
+     - 4,140 (partition)
+     - scan-skew
+   * - partition holds scan hold with its pins 60 ps apart; top repairs otu2 (e1648f9)
+     - both
+     - GDS
+     - +47.4 (flow, top core_clk); +27.7 (top line ports)
+     - 0
+     - +1.5 (flow, scan); flat met
+     - 0
+     - 0 (router)
+     - 4,218 (partition, 68.5%)
+     - scan-skew
+   * - whole sign-off, third, on e1648f9
+     - partition
+     - SIGNOFF PASS
+     - +77.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,194
+     - scan-skew

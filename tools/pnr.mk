@@ -129,3 +129,16 @@ pnr-place: pnr-place-osux_port pnr-place-osux_top
 pnr-check: pnr-check-osux_port pnr-check-osux_top
 
 .PHONY: pnr pnr-place pnr-check
+
+# static IR drop estimate of a level's layout by the flow's grid analyzer (scripts/ir/estimate.tcl);
+# IR_GRID names another grid script to build in place of the layout's, IR_STAGE the stage
+define ir_estimate
+ir-estimate-$(1):
+	cd $(PNR_ROOT) && mkdir -p $(PNR_BUILD)/$(1)/logs && PNR_DESIGN=$(1) PNR_OUT=$(PNR_BUILD)/$(1) \
+	  PNR_PARTITION_VIEWS=$(PNR_BUILD)/osux_port/views IR_STAGE=$(IR_STAGE) IR_GRID=$(IR_GRID) IR_TAG=$(IR_TAG) \
+	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_BUILD)/$(1)/logs/ir_estimate_$$(or $(IR_TAG),layout).log \
+	  scripts/ir/estimate.tcl > /dev/null 2>&1 || { tail -5 $(PNR_BUILD)/$(1)/logs/ir_estimate_$$(or $(IR_TAG),layout).log; exit 1; }
+	@cat $(PNR_BUILD)/$(1)/ir_estimate/$$(or $(IR_TAG),layout).tsv
+.PHONY: ir-estimate-$(1)
+endef
+$(foreach level,osux_port osux_top,$(eval $(call ir_estimate,$(level))))

@@ -1,0 +1,55 @@
+# Static IR drop of a level's layout by the flow's own grid analyzer: an estimate to compare power
+# grids between sign-off runs, not a check. Cell power is the static timer's, at TT in mode otu4 with
+# its default activities, so the figures differ from sign-off's, which runs the bench's workload
+# (runs/top-signoff-second.rst gives the ratio). With IR_GRID set, the supply wires are taken off and
+# that grid script (the body of a pdn stage: global connections, grids, stripes, connects, pdngen) is
+# built in their place, over whatever signal wires the layout has, since only the supply nets count.
+source [file join [file dirname [info script]] .. .. flow common setup.tcl]
+
+set stage [setting IR_STAGE final]
+set grid [setting IR_GRID]
+set tag [setting IR_TAG [expr {$grid eq "" ? "layout" : [file rootname [file tail $grid]]}]]
+set folder $out_dir/ir_estimate
+file mkdir $folder
+
+load_stage $stage tt
+set clock_tree_built 1
+read_mode_sdc otu4
+set_wire_values
+
+if {$grid ne ""} {
+  set block [ord::get_db_block]
+  foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+  pdngen -reset
+  source $grid
+}
+
+report_power -digits 4 > $folder/$tag.power.rpt
+set channel [open $folder/$tag.tsv w]
+puts $channel "stage\tgrid\tnet\tdrop_pct"
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type FULL -voltage_file $folder/${tag}_$net.csv
+  # the analyzer's voltages of every instance pin: the drop is the worst distance from the supply's own
+  set channel_in [open $folder/${tag}_$net.csv]
+  gets $channel_in
+  set worst 0.0
+  set rows 0
+  set supply [expr {$net eq "VDD" ? 0.7 : 0.0}]
+  while {[gets $channel_in line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set worst [expr {max($worst, abs($volts - $supply))}]
+    incr rows
+  }
+  close $channel_in
+  if {$rows == 0} {
+    error "the analyzer wrote no voltages for $net"
+  }
+  set pct [format %.2f [expr {100.0 * $worst / 0.7}]]
+  puts $channel "$stage\t$tag\t$net\t$pct"
+  log_step "ir estimate $tag $net: $pct% of 0.7 V"
+}
+close $channel

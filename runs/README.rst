@@ -189,3 +189,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 4,194
      - scan-skew
+   * - top sign-off on e1648f9 (whole run and --only runs on the same layout)
+     - top
+     - sign-off
+     - +47.4 (flow); slack check passed
+     - 0
+     - +1.5 (flow); slack check passed
+     - 0
+     - 0 (drc and routing passed)
+     - 26,111
+     - top-signoff-second

@@ -126,7 +126,58 @@ keep-out (y = 75.6 um). None of these grids was routed or signed off; the
 next grid needs these changes, a stronger grid at the port clock buffers,
 and a second look at the macros' Liberty power.
 
-Whole run on commit e1648f9
----------------------------
+Runs on the layout of commit e1648f9
+------------------------------------
 
-(see below)
+After the partition's whole run gave SIGNOFF PASS on its new layout, the
+whole run of the top was started alone at 05:38:
+
+.. code-block:: text
+
+   signoff run -j 12 --record signoff/osux_top.toml --out build/signoff/osux_top
+
+It ran its timing sessions one at a time (about 10 minutes each, 100
+minutes for the nine), and later its routing, power and ir checks, so
+those three were also run in runs of their own on the same layout once the
+cores were free (``--only routing --out build/signoff/top-routing2`` with
+``-j 4``, ``--only power,ir --out build/signoff/top-ir2`` with ``-j 2``), and
+lvs, macros and levels after them (``--only lvs,macros,levels --out
+build/signoff/top-rest2``). Reported by the time of this record:
+
+.. code-block:: text
+
+   whole run
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 88 s
+   PASS  design       14 of 14 items passed, 124 s
+   PASS  structure    7 of 7 items passed, 138 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 381 s
+   PASS  rtl          6 of 6 items passed, 396 s
+   PASS  bench        31 of 31 items passed, 402 s
+   PASS  coverage     3 of 3 items passed, 410 s
+   PASS  grid         7 of 7 items passed, 864 s
+   PASS  placement    4 of 4 items passed, 1113 s
+   PASS  gatesim      20 of 20 items passed, 1127 s
+   PASS  mutants      2 of 2 items passed, 1439 s
+   PASS  drc          3 of 3 items passed, 3315 s
+   PASS  crossings    13 of 13 items passed, 3568 s
+   PASS  parasitics   3 of 3 items passed, 6007 s
+   PASS  electrical   19 of 19 items passed, 6007 s
+   PASS  slack        66 of 66 items passed, 6014 s
+   PASS  corners      14 of 14 items passed, 6014 s
+
+   --only routing
+   PASS  routing      6 of 6 items passed, 1483 s
+
+   --only power,ir
+   PASS  power        20 of 20 items passed, 1167 s
+   OPEN  ir           0 of 2 items passed, 2128 s
+           fail drop/VDD: 18.313 % (at most 2.4), 128 mV at u_bank2/g_group[1].g_slice[1].u_ram/u_macro (296.524, 137.904)
+           fail drop/VSS: 14.348 % (at most 2.4), 100 mV at u_bank1/g_group[1].g_slice[2].u_ram/u_macro (251.9, 137.52)
+   figures: power_mw=935.73
+
+Not yet reported when this record was written: clocks, sdc, constrained,
+exceptions (their sessions were running), macros, lvs, levels and record.
+The status of these is kept in runs/README.rst; until the whole run has
+ended the top has no row in runs/signoff.csv, so the top is not recorded.

@@ -177,7 +177,13 @@ build/signoff/top-rest2``). Reported by the time of this record:
            fail drop/VSS: 14.348 % (at most 2.4), 100 mV at u_bank1/g_group[1].g_slice[2].u_ram/u_macro (251.9, 137.52)
    figures: power_mw=935.73
 
-Not yet reported when this record was written: clocks, sdc, constrained,
-exceptions (their sessions were running), macros, lvs, levels and record.
+   --only lvs,macros,levels
+   PASS  lvs          7 of 7 items passed, 631 s
+   PASS  macros       15 of 15 items passed, 667 s
+   PASS  levels       1 of 1 items passed, 0 s
+
+Not yet reported when this record was written: clocks, sdc, constrained and
+exceptions (the whole run's audit sessions were running, the second of them
+since 07:18) and record.
 The status of these is kept in runs/README.rst; until the whole run has
 ended the top has no row in runs/signoff.csv, so the top is not recorded.

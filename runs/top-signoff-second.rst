@@ -182,8 +182,41 @@ build/signoff/top-rest2``). Reported by the time of this record:
    PASS  macros       15 of 15 items passed, 667 s
    PASS  levels       1 of 1 items passed, 0 s
 
-Not yet reported when this record was written: clocks, sdc, constrained and
-exceptions (the whole run's audit sessions were running, the second of them
-since 07:18) and record.
-The status of these is kept in runs/README.rst; until the whole run has
-ended the top has no row in runs/signoff.csv, so the top is not recorded.
+That whole run was stopped with the session before its audit sessions had
+reported.
+
+Whole run at commit b552eb1
+---------------------------
+
+The whole run was made again on the same layout, alone but for layout trials
+of other branches, and recorded:
+
+.. code-block:: text
+
+   signoff run -j 8 --record signoff/osux_top.toml --out build/signoff/osux_top
+
+It took 5 hours (18,008 s to the routing check). The timing audit sessions
+(clocks, sdc, constrained and exceptions) ran one mode at a time after the
+slack and corner checks and reported together at 16,041 s. Lines of its
+output:
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed, 6873 s
+   PASS  clocks       15 of 15 items passed, 16041 s
+   PASS  constrained  26 of 26 items passed, 16041 s
+   PASS  exceptions   3 of 3 items passed, 16042 s
+   PASS  sdc          47 of 47 items passed, 16043 s
+   PASS  power        20 of 20 items passed, 16755 s
+   OPEN  ir           0 of 2 items passed, 17394 s
+   PASS  routing      6 of 6 items passed, 18008 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF OPEN osux_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 18 recorded figures are in runs/signoff.csv (setup slack 34.2 ps, hold
+slack 5.7 ps, 935.7 mW). The power check's macro note stands: the SRAMs'
+power is only what their Liberty and the locked power.macro_mw give, so power
+and drop are estimates. Its ir check takes each bank macro at its Liberty
+power plus the locked 2 mW (9.46 mW), where the requirements take 2 mW a
+128x64 for the drop; signoff/pending says so in the ir row.

@@ -199,3 +199,23 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0 (drc and routing passed)
      - 26,111
      - top-signoff-second
+   * - whole sign-off of the top on the layout of e1648f9 (commit b552eb1), recorded
+     - top
+     - SIGNOFF OPEN (ir)
+     - slack check passed
+     - 0
+     - slack check passed
+     - 0
+     - 0 (drc and routing passed)
+     - 26,111
+     - top-signoff-second
+   * - SRAM clock gates on a side branch (1c6e5be), three grids
+     - top
+     - detailed route; GDS not written
+     - +46.8 (flow, committed grid)
+     - 0
+     - +0.1 (flow, committed grid)
+     - 1 (committed grid); 2 (denser grids)
+     - 0 (router, committed grid); 513 and 558 (denser grids)
+     - 26,143
+     - sram-clock-gates

@@ -212,3 +212,67 @@ run that covers the finding.
        tied low.
      - sign-off structure check and scan shift through every chain (``make
        scan-sim``)
+
+Results at Release 1.0
+----------------------
+
+Each finding's test was run on the layouts of Release 1.0 (partition of
+commit 1ef29cb, top of commit b6d11d0) and the release sources. Where a row
+names an earlier run, that run used the same layout and sources. The bench
+runs are those of the release runs' bench check (``signoff run
+--release``), which ran every bench run named above with the scoreboard and
+the assertions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 12
+
+   * - id
+     - run
+     - result
+   * - DR-1 to DR-6, DR-12 to DR-15
+     - bench runs ``workload``, ``align``, ``mixed``, ``oversub``,
+       ``throttle``, ``queue``, ``reset_alone``, ``reset_min`` (two seeds)
+       and ``rate_switch``, 31 of 31 items of the top's release run,
+       and the 10 of 10 items of the partition's release run, which runs the
+       same bench through the top
+     - pass
+   * - DR-7
+     - ``make model`` (Rumur 2025.02.02): both models pass, and all 12
+       models with a planted fault are caught
+     - pass
+   * - DR-8
+     - CI step ``early-top`` on a clean clone of commit 45ad491 (the same
+       design, constraints and flow), and the constrained check of the
+       top's fourth whole run
+     - pass
+   * - DR-9, DR-10
+     - ``make check`` on the release layouts: 14 of 14, the partition at
+       63.3% placed and 67.4% routed against 68%
+     - pass
+   * - DR-11, DR-16
+     - ir, slack, crossings and the audits: the partition's release run and
+       the top's fourth whole run
+     - pass
+   * - DR-17
+     - ``make flat-clock`` and the layout flow's final clock report: the
+       SRAM clock pins arrive at 327.0 to 385.4 ps against the registers'
+       316.2 to 383.6 ps at SS, and 256.4 to 309.0 ps against 248.5 to
+       308.2 ps at TT, so the latest SRAM pin is 1.8 ps (SS) and 0.8 ps (TT)
+       after the latest register; at FF it is within. Skew across the
+       hierarchy is 69.2 ps against 120 ps, and the clocks and slack checks
+       pass in the partition's release run and the top's fourth whole run
+     - missed by 1.8 ps
+   * - DR-18
+     - structure check of both release runs;
+       ``make scan-sim``: 4 of 4 chains in the partition and 40 of 40 at the
+       top shift as expected
+     - pass
+
+DR-13's case, a partial pulse at a rate switch, was not seen in the bench
+at zero delay or in the netlist rate switch at SS, TT and FF, where no phase
+at a multiplexer output was shorter than 570.2 ps. Those phases are still
+0.2 to 1.8 ps short of 572 ps, in steady running as well as at a switch,
+because the modelled driver of the rate-clock inputs shortens the high phase
+before the multiplexer. That miss is open in the README and in
+``signoff/pending`` under ``mux_netlist_sim``.

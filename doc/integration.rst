@@ -434,9 +434,16 @@ The multiplexer's output should have no phase shorter than 572 ps, half the
        the flow
 
 The line synthesizer's own duty cycle is not modelled: the constraints drive
-every clock pin through a ``BUFx4``. The integrator must hold the rate clocks'
-duty cycle to 50% within what the block leaves, which is nothing at 100G as
-the layout stands.
+every clock pin through a ``BUFx4``, and the SDF carries that driver in the
+delay of each rate-clock port net. Its fall is faster than its rise, so the
+clock reaches the multiplexer with its high phase already 1.7 to 2.9 ps short
+at SS, 0.5 to 1.2 ps at TT and 0.4 to 0.7 ps at FF, and the multiplexer's own
+cells lengthen it again by 0.0 to 1.6 ps (*Duty cycle of the port clocks at
+the top*, section The rate clock's input on the release layout). The
+integrator must hold the rate clocks' duty cycle to 50% within what the
+block leaves, which is nothing at 100G as the layout stands; a driver with
+equal rise and fall delays at the rate-clock pins gives the phases of the
+multiplexer's cells alone.
 
 Resets
 ------

@@ -653,3 +653,73 @@ Open
   and the routed top's equivalence was not checked.
 - Modes otu2 and scan, the partition's own lag at the registers and every
   sign-off group were not run on the new layout.
+
+The rate clock's input on the release layout
+---------------------------------------------
+
+The release layouts (top of commit b6d11d0) were timed again with the
+SDF files of the rate-switch simulation, one corner a session, to split the
+remaining distortion between the multiplexer's cells and what reaches them::
+
+  python3 scripts/duty/compact_def.py build/pnr/osux_top/final.def build/duty4/top.def
+  DUTY_DEF=build/duty4/top.def DUTY_CORNER=ss DUTY_MODE=otu4 DUTY_THREADS=1 \
+    DUTY_SDF=build/rate_sim/sdf/ss/osux_top.sdf DUTY_STAGES=build/duty4/stages_ss.tsv \
+    DUTY_REPORT=build/duty4/phases_ss.tsv openroad -no_splash -exit scripts/duty/measure_duty.tcl
+
+and the same at TT and FF. The shortest phases at the multiplexer outputs
+are 570.49 ps at SS (port 1), 571.93 ps at TT (port 7) and 571.81 ps at FF
+(port 7), within 0.3 ps of the simulation's 570.2, 571.8 and 571.8 ps, and
+every one is a high phase: here the fall arrives early. The stage report
+splits the lag of the fall behind the rise into the part that arrives at the
+clock gate's CLK pin and the part that the gate, the OR join and the scan
+multiplexer add.
+
+.. list-table:: Lag of the fall behind the rise over the eight ports (ps)
+   :header-rows: 1
+
+   * - corner
+     - at the clock gate's input
+     - gate, join and scan multiplexer
+     - at the multiplexer output
+     - high phase with a distortion-free multiplexer
+   * - SS
+     - -2.89 to -1.69
+     - +0.34 to +1.58
+     - -1.91 to -0.11
+     - 569.51 to 570.71
+   * - TT
+     - -1.17 to -0.51
+     - +0.31 to +1.09
+     - -0.47 to +0.22
+     - 571.23 to 571.89
+   * - FF
+     - -0.68 to -0.43
+     - +0.01 to +0.48
+     - -0.55 to -0.20
+     - 571.72 to 571.97
+
+The lag at the gate's input is the delay of the port net in the SDF
+(``INTERCONNECT otu4_clk_1 u_clkmux1/u_gate_otu4/u_icg/CLK``, 29.16 to
+31.00 ps rising and 26.43 to 28.11 ps falling at SS). The SDF writer puts
+the driving cell of the constraints into that delay, and the constraints
+drive every input, the rate clocks included, by ``BUFx4_ASAP7_75t_R`` as the
+plan's port budgets say. Its fall is faster than its rise, by 1.7 to 2.9 ps
+at SS and 0.4 to 0.7 ps at FF, so the clock that enters the multiplexer
+already has a high phase shorter than 572 ps on every port and at every
+corner. A multiplexer without any distortion of its own would therefore
+miss the limit everywhere (last column). The present cells lag the fall by
+up to 1.6 ps, which happens to offset part of the input's distortion, and
+that is why TT passes on most ports.
+
+The limit can be met under this driver only by a multiplexer whose own lag
+matches the driver's at every corner, port by port, to 0.4 ps: +1.7 to
++2.9 ps at SS but +0.4 to +0.7 ps at FF. The single cells tried so far
+change their lag by at most 1.6 ps between the corners, and none in the
+required ratio. A copy of the driver cell at the same load, inverted in the
+multiplexer's path, would track it, but it would cancel a model of the line
+synthesizer's output stage, not the real one, whose duty cycle the
+requirements do not give. Neither was built.
+
+Nothing in the design was changed by this analysis. The row
+``mux_netlist_sim`` in ``signoff/pending`` stays open with the simulated
+figures.

@@ -220,8 +220,11 @@ routes M7 over the partitions.
 The line synthesizer's keep-out inside the top is a hard placement blockage
 of 91.44 x 72.576 um on the south edge, from the center line eastwards
 (274.32 to 365.76 um in x). It holds no cell, but the top's power grid and
-some signal wires cross it: in the GDS of the e1648f9 layout there are wires
-on M2 to M4 (437 shapes, 13 um2) and the grid on M5 to M9. As the abstract
+some signal wires cross it. In the routed DEF of the b6d11d0 layout
+(``scripts/keepout_wires.py build/pnr/osux_top/final.def``) there are 38
+signal wire segments on M2 to M7, 291 um in all inside the keep-out, with 23
+vias, and the grid's straps on M5 to M9 (75 segments) with their via stacks;
+in the GDS of the e1648f9 layout there were 437 wire shapes on M2 to M4. As the abstract
 stands, it also blocks every layer there. The synthesizer can therefore not
 be placed in the keep-out until the top's layout has routing blockages over
 it and its abstract a matching opening (see Known limits).
@@ -538,8 +541,9 @@ The top's figures are those of its fourth whole sign-off run, on the
 layout of commit b6d11d0, with the eight partitions at 6.91 mW each; the
 partition's are those of its whole sign-off run on the layout of 1ef29cb
 (``runs/signoff.csv``). The top's worst points are signal buffers beside
-bank 3. The release layout of d6b3cd5 read 447.8 mW and 2.44% and 2.05%. The activity is the bench's workload run (``test=workload``) from 3,656.3 to
-6,953.9 ns. The SRAMs have a typical Liberty view only, which charges
+bank 3. The first cut of Release 1.0, with the top layout of d6b3cd5, read
+447.8 mW and 2.44% and 2.05%. The activity is the bench's workload run
+(``test=workload``) from 3,656.3 to 6,953.9 ns. The SRAMs have a typical Liberty view only, which charges
 1.345 pJ on every edge of every clock pin, and sign-off adds the locked
 2 mW per 128x64 and 1 mW per 256x32 to each macro's own figure. Every figure
 that includes the SRAMs is therefore an estimate, and so is the top's drop,

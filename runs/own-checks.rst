@@ -41,6 +41,20 @@ counted against the figure in the stage record, so a report that the figure
 does not match fails too. A router miss that is to stand is listed as
 ``router_violations_<level>`` in ``signoff/pending``.
 
+The count of wiring inside the line synthesizer's keep-out
+(``scripts/keepout_wires.py``, which the integration notes quote) reports and
+does not judge, but it fails when the DEF has no keep-out to count in. Its
+case, added for Release 1.0, removes the placement blockage from a copy of
+the placed top DEF. ``make bad-inputs`` on the release build (23 s) gave, after
+the cases above:
+
+.. code-block:: text
+
+   CAUGHT floorplan_routed_utilization (exit 1): FAIL routed_utilization: routed cells and taps 4279 um2 over 6162 um2: 69.4%, at most 68% (port_crowded.def)
+   PASSED keepout_wires_control (control)
+   CAUGHT keepout_wires (exit 1): FAIL: no placement blockage in the DEF
+   11 caught, 0 missed
+
 The floorplan case moves partition 0 five micrometres east in a copy of the
 placed top DEF, which widens its channel to the west die edge past 12 um. The
 four-state reset simulation has bad inputs of its own in

@@ -168,5 +168,15 @@ else
   echo "MISSED floorplan: no routed partition in $port_dir"
 fi
 
+# keep-out wiring: a top DEF without its placement blockage
+if [ -f "$top_def" ]; then
+  expect_pass keepout_wires_control python3 scripts/keepout_wires.py "$top_def"
+  grep -v -- '- PLACEMENT RECT' "$top_def" > "$work/top_no_keepout.def"
+  expect_failure keepout_wires python3 scripts/keepout_wires.py "$work/top_no_keepout.def"
+else
+  missed=$((missed + 1))
+  echo "MISSED keepout_wires: no placed top DEF at $top_def"
+fi
+
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]

@@ -720,6 +720,47 @@ multiplexer's path, would track it, but it would cancel a model of the line
 synthesizer's output stage, not the real one, whose duty cycle the
 requirements do not give. Neither was built.
 
+The driver's share was confirmed by timing the same copy on placement
+estimates (no SDF) twice at each corner, once with the constraints as they
+stand and once from a scratch copy of them in which ``set_driving_cell`` on
+the inputs is replaced by ``set_input_transition 0``::
+
+  mkdir -p build/duty4/nodriver/constraints
+  ln -s $PWD/scripts $PWD/build build/duty4/nodriver/
+  sed 's/^set_driving_cell .*all_inputs.*/set_input_transition 0 [all_inputs]/' \
+    constraints/osux_top_otu4.sdc > build/duty4/nodriver/constraints/osux_top_otu4.sdc
+  cd build/duty4/nodriver && DUTY_DEF=build/duty4/top.def DUTY_CORNER=ss DUTY_MODE=otu4 \
+    DUTY_THREADS=1 DUTY_STAGES=stages_nodriver_ss.tsv DUTY_REPORT=phases_nodriver_ss.tsv \
+    openroad -no_splash -exit scripts/duty/measure_duty.tcl
+
+and the same at TT and FF, and from the project's root for the driver. With
+the driver, the lag at the gate's
+input is -4.27 to -2.81 ps at SS, -1.53 to -1.11 ps at TT and -0.77 to
+-0.63 ps at FF; with an ideal edge it is +0.05 ps at every corner. The
+multiplexer's cells then decide alone, and they still lag the fall by up to
+1.07 ps at SS, 0.75 ps at TT and 0.51 ps at FF.
+
+.. list-table:: Shortest phase at the multiplexer outputs, placement estimates (ps)
+   :header-rows: 1
+
+   * - corner
+     - constraints' driver
+     - ideal edge at the pins
+   * - SS
+     - 568.70 (8 of 8 ports short)
+     - 571.24 (6 of 8 short)
+   * - TT
+     - 571.84 (1 of 8 short)
+     - 571.65 (3 of 8 short)
+   * - FF
+     - 571.87 (2 of 8 short)
+     - 571.89 (1 of 8 short)
+
+So the driver sets most of the shortfall at SS, and the multiplexer's cells
+alone would still miss by up to 0.8 ps there. The placement estimates price
+the port nets differently from the SDF (the rows above come from the SDF), so
+only the comparison between the two columns is meant here.
+
 Nothing in the design was changed by this analysis. The row
 ``mux_netlist_sim`` in ``signoff/pending`` stays open with the simulated
 figures.

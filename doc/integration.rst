@@ -444,9 +444,11 @@ at SS, 0.5 to 1.2 ps at TT and 0.4 to 0.7 ps at FF, and the multiplexer's own
 cells lengthen it again by 0.0 to 1.6 ps (*Duty cycle of the port clocks at
 the top*, section The rate clock's input on the release layout). The
 integrator must hold the rate clocks' duty cycle to 50% within what the
-block leaves, which is nothing at 100G as the layout stands; a driver with
-equal rise and fall delays at the rate-clock pins gives the phases of the
-multiplexer's cells alone.
+block leaves, which is nothing at 100G as the layout stands. With an ideal
+edge at the pins the multiplexer's own cells still leave 571.2 ps at SS, and
+their distortion differs between the ports by more than the 0.8 ps that the
+limit leaves, so no common duty cycle of the rate clocks meets it on every
+port at SS.
 
 Resets
 ------

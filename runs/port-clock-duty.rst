@@ -757,7 +757,11 @@ multiplexer's cells then decide alone, and they still lag the fall by up to
      - 571.89 (1 of 8 short)
 
 So the driver sets most of the shortfall at SS, and the multiplexer's cells
-alone would still miss by up to 0.8 ps there. The placement estimates price
+alone would still miss by up to 0.8 ps there. Their lag also differs from
+port to port, over 1.24 ps at SS with the SDF (+0.34 to +1.58 ps) and over
+1.55 ps with an ideal edge (-0.48 to +1.07 ps). The limit leaves a window
+of 0.8 ps for the lag (572.4 +/- 0.4 ps for either phase), so no duty
+cycle common to the eight rate clocks would let every port pass at SS. The placement estimates price
 the port nets differently from the SDF (the rows above come from the SDF), so
 only the comparison between the two columns is meant here.
 

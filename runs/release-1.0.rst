@@ -117,10 +117,20 @@ Own checks on the release build
      - frames pass; phases 570.2, 571.8 and 571.8 ps against 572 ps, open
        (*Rate switch under traffic on the routed netlists*, section Later
        layouts)
-   * - ``make views views-check``
-     - 36 of 36 figures within 0.0005 ps of sign-off (*Hand-off views and
-       their read-back*)
+   * - ``make -j8 views`` from an empty ``build/views``, then ``make -j8
+       views-check`` (reference ``scripts/views/reference.tsv``: the
+       partition's whole run and the top's fourth whole run)
+     - views written in 8 min 47 s; 36 of 36 figures within 0.0005 ps of
+       sign-off, 818 and 2,293 LEF pins against as many GDS labels with 0
+       faults, read back in 3 min 47 s
+   * - ``make -j3 flat-timing flat-clock`` from an empty ``build/flat``
+     - met in every mode and corner: setup +13.7 ps inside the top, +76.3 ps
+       across the partition edges, hold +5.5 ps at FF; clock tree check
+       passed; 2 min 28 s
+   * - ``make bad-inputs``
+     - 11 caught, 0 missed
 
-The scan shift, the model checks and ``make check`` ran again on this build
-for the release; the rate switch and the views are those of the previous
-runs on the same layouts, not run again.
+The scan shift, the model checks, ``make check``, the views, flat timing and
+the bad inputs ran again on this build for the release. The rate switch on
+the routed netlists is that of the earlier runs on the same layouts and was
+not run again.

@@ -242,17 +242,16 @@ the assertions.
        models with a planted fault are caught
      - pass
    * - DR-8
-     - CI step ``early-top`` on a clean clone of commit 45ad491 (the same
-       design, constraints and flow), and the constrained check of the
-       top's fourth whole run
+     - CI step ``early-top`` on clean clones of commits 5a4623c and 2858c1e
+       (the design, constraints and flow of the release), and the
+       constrained check of the top's release run
      - pass
    * - DR-9, DR-10
      - ``make check`` on the release layouts: 14 of 14, the partition at
        63.3% placed and 67.4% routed against 68%
      - pass
    * - DR-11, DR-16
-     - ir, slack, crossings and the audits: the partition's release run and
-       the top's fourth whole run
+     - ir, slack, crossings and the audits of both release runs
      - pass
    * - DR-17
      - ``make flat-clock`` and the layout flow's final clock report: the
@@ -261,7 +260,7 @@ the assertions.
        308.2 ps at TT, so the latest SRAM pin is 1.8 ps (SS) and 0.8 ps (TT)
        after the latest register; at FF it is within. Skew across the
        hierarchy is 69.2 ps against 120 ps, and the clocks and slack checks
-       pass in the partition's release run and the top's fourth whole run
+       of both release runs pass
      - missed by 1.8 ps
    * - DR-18
      - structure check of both release runs;

@@ -93,11 +93,73 @@ bench; ir feeds the partition over its 11 M6 pin shapes of each rail.
 Top
 ---
 
-The top's release run started at the same time with 11 jobs. The twelve checks
-that reported in its first hour (lock, size, design, structure, equiv, rtl,
-bench with 31 of 31 items, coverage, gatesim, mutants, placement and drc)
-all pass. The fourth whole run took 5 h 46 min. The verdict is added here
-when the run ends.
+The top's release run ended after 5 h 46 min (20,745 s) with
+
+.. code-block:: text
+
+   SIGNOFF PASS osux_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and ``"release": true`` in its report. Its record check found all 20 figures
+within 2% of runs/signoff.csv. The checks, in the order they reported:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 81 s
+   PASS  design       14 of 14 items passed, 84 s
+   PASS  structure    7 of 7 items passed, 130 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 376 s
+   PASS  rtl          6 of 6 items passed, 382 s
+   PASS  bench        31 of 31 items passed, 423 s
+   PASS  coverage     3 of 3 items passed, 634 s
+   PASS  gatesim      20 of 20 items passed, 1183 s
+   PASS  mutants      2 of 2 items passed, 1491 s
+   PASS  placement    4 of 4 items passed, 2209 s
+   PASS  drc          3 of 3 items passed, 3334 s
+   PASS  grid         7 of 7 items passed, 5788 s
+   PASS  crossings    13 of 13 items passed, 6202 s
+   PASS  lvs          7 of 7 items passed, 6362 s
+   PASS  electrical   19 of 19 items passed, 7064 s
+   PASS  parasitics   3 of 3 items passed, 7072 s
+   PASS  slack        66 of 66 items passed, 7082 s
+   PASS  corners      14 of 14 items passed, 7083 s
+   PASS  macros       15 of 15 items passed, 14982 s
+   PASS  power        20 of 20 items passed, 15445 s
+   PASS  exceptions   3 of 3 items passed, 19430 s
+   PASS  clocks       15 of 15 items passed, 19431 s
+   PASS  constrained  26 of 26 items passed, 19433 s
+   PASS  sdc          47 of 47 items passed, 19434 s
+   PASS  ir           2 of 2 items passed, 19925 s
+   PASS  routing      6 of 6 items passed, 20745 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+
+.. list-table:: Top figures of the release run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst setup at SS, every mode
+     - +16.801 ps
+   * - worst hold, every mode and corner
+     - +4.617 ps
+   * - power, with the eight partitions (estimate: typical-only SRAM view)
+     - 449.28 mW
+   * - static drop
+     - VDD 2.08% (14.5 mV), VSS 1.97% (13.8 mV), against 2.4%
+   * - cell area, core area
+     - 25,308 um2, 197,130 um2
+   * - cells (synthesized)
+     - 95,391
+
+As in the fourth whole run, the timing audits (exceptions, clocks,
+constrained, sdc) ran one mode at a time and set the run's length. Every
+figure above equals that of the fourth whole run.
 
 Own checks on the release build
 -------------------------------

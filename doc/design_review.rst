@@ -23,7 +23,7 @@ run that covers the finding.
      - Credits were returned as sixths left staging, although the credit
        count also covered the crossing buffer. With a depth of 12 and 12
        credits, staging drains at line rate once the crossing buffer is full
-       and would have to hold 8 or 9 sixths in 6 entries. eg_ has no ready,
+       and would have to hold 8 or 9 sixths in 6 entries. ``eg_`` has no ready,
        so sixths are overwritten.
      - serious
      - Credits are returned for words that leave the crossing buffer, counted

@@ -407,7 +407,7 @@ the port while it switches may be lost, cut (counted as ABORTS) or replaced
 by idle OSUs (TX_UNDERRUNS); other ports are not touched. The register block
 passes a rate change to the multiplexer at most once every 96 core cycles
 (71 ns). Both rate clocks of a port must run whenever the port is in use, and
-during every core reset.
+during every core reset. txN_ready is free during a switch.
 
 The multiplexer's output should have no phase shorter than 572 ps, half the
 100G period less 0.4 ps for the cells. This is an open item
@@ -472,7 +472,8 @@ Resets
 Each reset asserts asynchronously and is released through a two-flop
 synchronizer in every clock it reaches, so the three may be released in any
 order. At power-up all of them must be asserted together, with every clock
-running, for at least their minimum times. The minimum times are three cycles
+running, for at least their minimum times, and the outputs are undefined
+until then. The minimum times are three cycles
 of the slowest clock that a reset reaches plus three core cycles (specification,
 section Resets). After core_rst_n is released the queue state is cleared in
 256 core cycles, during which APB accesses wait. The connection tables and

@@ -113,7 +113,8 @@ N is 0 to 7. Every port is synchronous to the clock named in its row.
    * - scan_mode
      - in
      - static
-     - 1 puts every scan flop on scan_clk and holds resets inactive
+     - 1 puts every scan flop on scan_clk and holds resets inactive; changes
+       only while every reset is asserted
    * - scan_en
      - in
      - scan_clk
@@ -157,14 +158,18 @@ with rxN_sof and the eleven valid words after it.
    * - valid word outside a frame
      - discarded, not counted
 
+A frame cut after a lookup miss or a refused slot counts in ABORTS as well.
+
 On egress each port sends one 12-word OSU after another, advancing one word
 in each cycle with txN_ready high. At a frame boundary it sends the next
 frame that the calendar has delivered, or else an idle OSU, counted in
 TX_UNDERRUNS. A switched frame leaves with its TPN replaced by the entry's new
 TPN and its HCRC recomputed; every other bit is unchanged. Frames of one
-queue leave in the order in which they arrived. Frames of different queues,
-or of one queue from different ingress ports that arrive within one frame
-time of each other, leave in an order that is free.
+queue leave in the order in which they arrived, a frame arriving when its
+last word is taken at rx. Frames of different queues, or of one queue from
+different ingress ports that arrive within one frame time of each other,
+leave in an order that is free. Where the two ingress ports run at different
+rates, the frame time is that of the slower port.
 
 Calendar
 ~~~~~~~~
@@ -174,7 +179,8 @@ position for each frame it sends. A position that names a queue with a frame
 sends that queue's oldest frame. A position that is invalid or names an empty
 queue sends an idle OSU, counted in TX_IDLES. When CAL_LAST is written, the
 walk continues from its current position and wraps at the new last position;
-a current position above it wraps at once. A write to a calendar entry takes
+a current position above it wraps at once. After a core reset every walk
+starts at position 0, and a disabled port keeps its position. A write to a calendar entry takes
 effect the next time the position is read, which is at most 11 core cycles
 before its frame starts toward the partition.
 
@@ -207,7 +213,8 @@ Collisions
        (TX_UNDERRUNS); none leaves twice or out of order, and every frame
        between two other ports leaves exactly once and in order
    * - frames for an egress port in line reset
-     - dropped at lookup (LIMIT_DROPS) or discarded if already allocated
+     - dropped at lookup (LIMIT_DROPS); a frame already allocated or queued
+       is discarded and counted in no register
 
 APB
 ---
@@ -222,7 +229,8 @@ applies the byte strobes.
 Register map
 ~~~~~~~~~~~~
 
-Per-port registers are at 0x0100 + 0x40 x N.
+Per-port registers are at 0x0100 + 0x40 x N. Register bits not listed read
+as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +323,9 @@ Per-port registers are at 0x0100 + 0x40 x N.
 
 To change a port's rate, the line stops at a frame boundary, software writes
 PORT_CTRL with bit 0 set and the new bit 1, and reads PORT_STATUS until bit 2
-shows the new rate; the line then starts at the new rate. What the port may
-lose meanwhile is given under Collisions.
+shows the new rate; the line then starts at the new rate. Rate writes need
+not wait for PORT_STATUS, and the last written rate takes effect. What the
+port may lose meanwhile is given under Collisions.
 
 The counters are 32 bits, wrap, and are cleared by core_rst_n only.
 PORT_CTRL, SLOT_LIMIT and CAL_LAST are the traffic configuration, reset by

@@ -120,7 +120,8 @@ Clocks and modes
      - 8 ns
      - scan
 
-All clocks are asynchronous to each other. The constraints are in ps and fF.
+All clocks are asynchronous to each other, and each may be up to 20 ppm
+from its nominal frequency. The constraints are in ps and fF.
 Setup uncertainty is 3% of each period, hold uncertainty 10 ps, and the
 on-chip variation derate 5% early and late on cells and nets, with 10% on
 the SRAM macros because their Liberty view is typical only.
@@ -178,8 +179,9 @@ A port's rate is changed while the port stays enabled and the other ports
 carry traffic. The line of that port stops sending at a frame boundary, and
 software writes PORT_CTRL with the enable bit set and the new rate, then reads
 PORT_STATUS until bit 2 shows the new rate. The line starts again at the new
-rate once the status has changed. A second write to the same port waits for
-the status, so the 96-cycle hold-off never delays a change.
+rate once the status has changed. Rate writes need not wait for the status:
+the register block passes a change at most once every 96 core cycles, and
+the last written rate takes effect.
 
 The switch is allowed to disturb only its own port. From the write until 40
 cycles of the new clock after PORT_STATUS shows the new rate (46 ns at 100G,
@@ -279,7 +281,8 @@ presetn alone
    Traffic and its configuration are untouched. An access in progress is
    abandoned, and the bridge refuses a new request until the core side has
    seen the abandoned one finish, so an access in the first pclk cycle after
-   release waits a few cycles and then completes normally.
+   release waits a few cycles and then completes normally. A write abandoned
+   by presetn may or may not take effect.
 
 line_rst_n_N alone
    While it is held, port N sends nothing (tx_valid low) and ignores rx. Its

@@ -1690,6 +1690,90 @@ module osux_tb;
     check_all_counters(0);
   endtask
 
+  // slots held by one egress
+
+  // Egress 7 keeps every frame that port 6 sends it until it holds its slot
+  // limit, because its calendar is one invalid position. Ports 0 to 5 then
+  // stream one to one at 100G, each starting the given number of port cycles
+  // late, while every free slot is in slot group 3.
+  task automatic run_held_slots();
+    int queues[$];
+    int tpns[$];
+    int held;
+    int held_queues;
+    int stream_ns;
+    logic [23:0] starts;
+    int reached;
+    int losses;
+
+    if (!$value$plusargs("held=%d", held))
+      held = 300;
+    if (!$value$plusargs("held_queues=%d", held_queues))
+      held_queues = 4;
+    if (!$value$plusargs("stream_ns=%d", stream_ns))
+      stream_ns = 1000;
+    if (!$value$plusargs("starts=%h", starts))
+      starts = 24'h76a8b7;
+    model.findings = "DR-3";
+    power_on(60.0, 60.0, 60.0);
+    check_identity();
+
+    for (int queue = 0; queue < held_queues; queue++) begin
+      set_conn(6, queue, 1, 7, queue * QUEUES / held_queues, queue);
+      tpns.push_back(queue);
+    end
+    queues = '{-1};
+    set_calendar(7, queues);
+    apb_write(port_addr(7, SLOT_LIMIT), held);
+    queues = '{5};
+    for (int port = 0; port < 6; port++) begin
+      set_conn(port, 1, 1, (port + 1) % 6, 5, 40 + port);
+      set_calendar((port + 1) % 6, queues);
+    end
+    for (int port = 0; port < PORTS; port++)
+      enable_port(port, 0);
+
+    // held frames
+    set_tpns(6, tpns);
+    traffic[6].frames_left = held;
+    traffic[6].active = 1;
+    wait_queued(7, held, held * 14.0 + 2000.0, reached);
+    $display("bench: egress 7 holds %0d frames at %0.1f ns", reached, $realtime);
+    if (reached < held)
+      model.fail("DR-3", $sformatf("egress 7 reached only %0d of %0d held frames", reached, held));
+
+    // streams
+    for (int port = 0; port < 6; port++) begin
+      set_tpns(port, '{1});
+      fork
+        automatic int index = port;
+        begin
+          wait_port_cycles(index, starts[4 * index +: 4]);
+          traffic[index].active = 1;
+        end
+      join_none
+    end
+    #(stream_ns * 1.0);
+    stop_all_traffic();
+    #(300.0);
+    losses = 0;
+    for (int port = 0; port < 6; port++) begin
+      logic [31:0] drops;
+      logic [31:0] aborts;
+      read_reg(port_addr(port, RX_FULL_DROPS), drops);
+      read_reg(port_addr(port, ABORTS), aborts);
+      losses += int'(drops + aborts);
+      if (drops != 0 || aborts != 0)
+        model.fail("DR-3", $sformatf("port %0d lost %0d frames at ingress (RX_FULL_DROPS %0d, ABORTS %0d) while egress 7 held %0d slots",
+                   port, drops + aborts, drops, aborts, held));
+    end
+    $display("FIGURE held_slots_ingress_losses %0d", losses);
+
+    line_reset(7, 40.0, 0, 0);
+    drain(4000.0);
+    check_all_counters(0);
+  endtask
+
   initial begin
     int limit_us;
     core_rst_n = 1;
@@ -1763,6 +1847,7 @@ module osux_tb;
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
       "rate_switch": run_rate_switch();
+      "held_slots": run_held_slots();
       default: model.fail("BENCH", $sformatf("no run named %s", test_name));
     endcase
     finish_run();

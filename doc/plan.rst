@@ -492,11 +492,12 @@ Allocation
 ~~~~~~~~~~
 
 The free slots are a 340-bit flop bitmap in four groups of 85 (group s mod 4).
-A balanced tree finds the lowest free slot of each group, and its index is
-registered as the group's candidate. ``slot_alloc`` serves at most one request
-each cycle, round robin over the ports, and refuses it when the egress is
-closed or its frame count has reached its slot limit (APB, 42 by default, so
-that the eight defaults fit in 340). A refused frame is dropped whole at the
+Balanced trees find the lowest and the highest free slot of each group and
+whether it has two or more, and these are registered as the group's
+candidates. ``slot_alloc`` serves at most one request each cycle, round robin
+over the ports, and refuses it when the egress is closed or its frame count
+has reached its slot limit (APB, 42 by default, so that the eight defaults
+fit in 340). A refused frame is dropped whole at the
 top and counted (``LIMIT_DROPS`` of its ingress port). Each frame count rises
 with an allocation and falls when the frame's slot is freed. ig_ready falls
 only for write-port contention or a full port_in buffer, never for lack of a
@@ -507,12 +508,30 @@ stays up in the cycle of its answer, in which the allocator ignores it.
 Everything else that the decision needs is registered in the allocator: the
 group candidates, the limit flag of each egress, and copies of each egress
 open flag and slot limit, which therefore act one cycle late. The grant is an
-AND-OR of the one-hot round-robin winner with each port's own refusal, and the
-round-robin pointer moves on with every choice, answered or not. A granted
-slot is cleared from the bitmap in the cycle after its grant, from registers,
-and the candidate search leaves it out in that cycle, so the slots are chosen
-as if it had been cleared at once. Without competing lookups, dec_valid
-reaches port_in four cycles after lk_req.
+AND-OR of the one-hot round-robin winner with each port's own refusal. A
+granted slot is cleared from the bitmap in the cycle after its grant, from
+registers, and the candidate search leaves it out in that cycle, so the slots
+are chosen as if it had been cleared at once. Without competing lookups,
+dec_valid reaches port_in four cycles after lk_req.
+
+The slot comes from the lowest usable group other than the one served in the
+last cycle. Slot s starts at address 6s, in bank 2s mod 4, which is bank 0
+for groups 0 and 2 and bank 2 for groups 1 and 3, so frames granted in
+consecutive cycles start on different banks while groups 0 and 1 both have
+free slots. The group served in the last cycle is taken again only when no
+other group is usable. Its registered candidates still include the slot just
+given, so it then offers its highest free slot if its lowest is that slot,
+and it is usable only with two or more free slots. Some group can therefore
+serve in every cycle while two or more slots are free.
+
+Every choice is answered in its cycle, with a grant or a refusal, and the
+round-robin pointer then moves past the winner. A waiting request therefore
+sees each other port answered at most once before its own answer, so a lookup
+is answered at most seven cycles later than it would be alone, whichever
+groups hold the free slots, and dec_valid reaches port_in at most 11 cycles
+after lk_req. Even if all seven cycles stall ig_pack, they fit the
+partition's stall cover of 9.9 cycles (see Crossing depth). An assertion in
+``slot_alloc`` fails if a request is not answered within eight cycles.
 
 The limit flag follows every grant and free at once. The distance between
 frame count and limit is kept in a register, its tests are formed for every

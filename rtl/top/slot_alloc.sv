@@ -48,20 +48,27 @@ module slot_alloc
 
   logic [NUM_GROUPS-1:0][GROUP_SIZE-1:0] free_map;
   logic [NUM_GROUPS-1:0][6:0]            lowest_index;
+  logic [NUM_GROUPS-1:0][6:0]            highest_index;
   logic [NUM_GROUPS-1:0]                 lowest_any;
+  logic [NUM_GROUPS-1:0]                 several_free;
   logic [NUM_GROUPS-1:0][6:0]            cand_index;
+  logic [NUM_GROUPS-1:0][6:0]            cand_highest;
   logic [NUM_GROUPS-1:0]                 cand_valid;
+  logic [NUM_GROUPS-1:0]                 cand_several;
+  logic [NUM_GROUPS-1:0]                 lowest_taken;
+  logic [NUM_GROUPS-1:0][6:0]            offer_index;
+  logic [NUM_GROUPS-1:0][7:0]            offer_high;
+  logic [NUM_GROUPS-1:0][15:0]           offer_low;
   logic [NUM_GROUPS-1:0]                 usable;
+  logic [NUM_GROUPS-1:0]                 other_usable;
   logic                                  any_usable;
   logic [1:0]                            group;
   logic [NUM_GROUPS-1:0]                 take_group;
   logic [NUM_GROUPS-1:0]                 taken_in;
+  logic [6:0]                            taken_index;
   logic [7:0]                            taken_high;
   logic [15:0]                           taken_low;
   logic [NUM_GROUPS-1:0][GROUP_SIZE-1:0] clear;
-  logic                                  taken_q;
-  logic [1:0]                            taken_group_q;
-  logic                                  none_free;
 
   logic [NUM_PORTS-1:0] alloc_eligible;
   logic [NUM_PORTS-1:0] alloc_mask;
@@ -71,9 +78,7 @@ module slot_alloc
   logic [NUM_PORTS-1:0] port_blocked;
   logic [NUM_PORTS-1:0] mask_next;
   logic                 requested;
-  logic                 serve;
   logic                 grant;
-  logic                 answer;
 
   logic [NUM_PORTS-1:0] cal_eligible;
   logic [2:0]           cal_pointer;
@@ -104,16 +109,20 @@ module slot_alloc
   logic [NUM_PORTS-1:0]      blocked;
   logic [NUM_PORTS-1:0]      open_q;
 
-  // lowest free slot of each group, registered
-  // A balanced tree of pairs, because an 85-bit carry chain does not fit in
+  // lowest and highest free slot of each group, registered
+  // Balanced trees of pairs, because an 85-bit carry chain does not fit in
   // the cycle. A granted slot leaves the bitmap a cycle after its grant, so
-  // the tree leaves out the slot that is still to be cleared.
+  // the trees leave out the slot that is still to be cleared.
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       logic [TREE_LEAVES-1:0]      node_any;
+      logic [TREE_LEAVES-1:0]      node_several;
       logic [TREE_LEAVES-1:0][6:0] node_index;
+      logic [TREE_LEAVES-1:0][6:0] node_highest;
       node_any = '0;
+      node_several = '0;
       node_index = '0;
+      node_highest = '0;
       for (int k = 0; k < GROUP_SIZE; k++) begin
         node_any[k] = free_map[g][k] & ~clear[g][k];
       end
@@ -122,38 +131,61 @@ module slot_alloc
           if (n < (TREE_LEAVES >> (level + 1))) begin
             node_index[n] = node_any[2 * n] ? node_index[2 * n]
                                              : node_index[2 * n + 1] | (7'd1 << level);
+            node_highest[n] = node_any[2 * n + 1] ? node_highest[2 * n + 1] | (7'd1 << level)
+                                                   : node_highest[2 * n];
+            node_several[n] = node_several[2 * n] | node_several[2 * n + 1]
+                            | (node_any[2 * n] & node_any[2 * n + 1]);
             node_any[n] = node_any[2 * n] | node_any[2 * n + 1];
           end
         end
       end
       lowest_index[g] = node_index[0];
+      highest_index[g] = node_highest[0];
       lowest_any[g] = node_any[0];
+      several_free[g] = node_several[0];
     end
   end
 
   always_ff @(posedge clk) begin
     cand_index <= lowest_index;
+    cand_highest <= highest_index;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid <= '0;
+      cand_several <= '0;
     end else begin
       cand_valid <= lowest_any;
+      cand_several <= several_free;
     end
   end
 
-  // A group served in the last cycle still shows the slot it gave, so it
-  // sits out one cycle while its candidate is recomputed.
+  // offer of each group
+  // A group served in the last cycle still shows the slot it gave among its
+  // candidates, so it offers its highest free slot if its lowest is the one
+  // just given, and is usable only with two or more free slots. Both
+  // candidates are decoded beside the compare, which then only selects.
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      usable[g] = cand_valid[g] & ~(taken_q & (taken_group_q == 2'(g)));
+      lowest_taken[g] = taken_in[g] & (cand_index[g] == taken_index);
+      offer_index[g] = lowest_taken[g] ? cand_highest[g] : cand_index[g];
+      offer_high[g] = lowest_taken[g] ? 8'd1 << cand_highest[g][6:4] : 8'd1 << cand_index[g][6:4];
+      offer_low[g] = lowest_taken[g] ? 16'd1 << cand_highest[g][3:0] : 16'd1 << cand_index[g][3:0];
+      usable[g] = taken_in[g] ? cand_several[g] : cand_valid[g];
     end
+    other_usable = usable & ~taken_in;
     any_usable = usable != '0;
-    none_free = cand_valid == '0;
+  end
+
+  // Slot s starts in bank 2s mod 4, bank 0 for groups 0 and 2 and bank 2 for
+  // groups 1 and 3. The group served in the last cycle is taken again only
+  // when no other group is usable, so that frames granted in consecutive
+  // cycles keep to different groups wherever they can.
+  always_comb begin
     group = 2'd0;
     for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
-      if (usable[g]) begin
+      if (other_usable != '0 ? other_usable[g] : usable[g]) begin
         group = 2'(g);
       end
     end
@@ -174,9 +206,7 @@ module slot_alloc
   assign alloc_ahead = alloc_eligible & alloc_mask;
   assign alloc_search = (alloc_ahead != '0) ? alloc_ahead : alloc_eligible;
   assign winner = alloc_search & ~(alloc_search - 1'b1);
-  assign serve = any_usable;
-  assign grant = serve & ((winner & ~port_blocked) != '0);
-  assign answer = requested & (none_free | any_usable | ((winner & port_blocked) != '0));
+  assign grant = any_usable & ((winner & ~port_blocked) != '0);
 
   always_comb begin
     for (int e = 0; e < NUM_PORTS; e++) begin
@@ -184,7 +214,7 @@ module slot_alloc
       for (int p = 0; p < NUM_PORTS; p++) begin
         raise[e] = raise[e] | (winner[p] & ~port_blocked[p] & alloc_egress[p][e]);
       end
-      raise[e] = raise[e] & serve;
+      raise[e] = raise[e] & any_usable;
     end
     for (int g = 0; g < NUM_GROUPS; g++) begin
       take_group[g] = grant & (group == 2'(g));
@@ -197,28 +227,26 @@ module slot_alloc
     end
   end
 
-  // A request that finds no usable group is neither granted nor refused, and
-  // is answered in a later cycle. The pointer moves on with every choice.
+  // Every choice is answered in its cycle, with a grant or a refusal, so a
+  // waiting request sees each other port answered at most once before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_done <= '0;
       alloc_mask <= '1;
-      taken_q <= 1'b0;
     end else begin
-      alloc_done <= answer ? winner : '0;
+      alloc_done <= winner;
       if (requested) begin
         alloc_mask <= mask_next;
       end
-      taken_q <= grant;
     end
   end
 
   always_ff @(posedge clk) begin
     alloc_ok <= grant;
-    alloc_slot <= {cand_index[group], group};
-    taken_group_q <= group;
-    taken_high <= 8'd1 << cand_index[group][6:4];
-    taken_low <= 16'd1 << cand_index[group][3:0];
+    alloc_slot <= {offer_index[group], group};
+    taken_index <= offer_index[group];
+    taken_high <= offer_high[group];
+    taken_low <= offer_low[group];
   end
 
   always_ff @(posedge clk) begin
@@ -376,8 +404,15 @@ module slot_alloc
   two_frees_apart: assert property (@(posedge clk) disable iff (!rst_n)
     cal_apply && eng_apply |-> cal_apply_slot != eng_apply_slot);
   granted_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
-    grant |-> free_map[group][cand_index[group]] && !clear[group][cand_index[group]]);
+    grant |-> free_map[group][offer_index[group]] && !clear[group][offer_index[group]]);
   one_winner: assert property (@(posedge clk) disable iff (!rst_n)
     (winner & (winner - 1'b1)) == '0 && (winner & ~alloc_eligible) == '0);
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_answer
+    answer_within_eight: assert property (@(posedge clk) disable iff (!rst_n)
+      !(alloc_eligible[p] && $past(alloc_eligible[p], 1) && $past(alloc_eligible[p], 2)
+        && $past(alloc_eligible[p], 3) && $past(alloc_eligible[p], 4) && $past(alloc_eligible[p], 5)
+        && $past(alloc_eligible[p], 6) && $past(alloc_eligible[p], 7) && $past(alloc_eligible[p], 8)));
+  end
 
 endmodule

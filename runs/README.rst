@@ -389,3 +389,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 26,127
      - top-signoff-fourth
+   * - slot allocator answers every request in its cycle, with one egress holding 300 slots under six 100G streams
+     - top
+     - RTL bench, 11 of 11 runs; synthesis
+     - +3.7 (synthesis estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,442 (synthesis)
+     - slot-allocator-pointer

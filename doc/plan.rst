@@ -270,10 +270,15 @@ core_rst_n alone
    ends a frame that it is sending with zero words and sends idle OSUs until
    frames flow again. The APB interface waits: an access that is in progress
    or arrives during the reset completes after the reset and the queue
-   initialization, with pready held low until then. ig_ready stays low and no
-   egress position is taken until queue initialization ends. The traffic
-   configuration returns to its reset values, so software must enable the
-   ports again. The rate selects return to 100G.
+   initialization, with pready held low until then. The bridge's pclk half
+   sees the reset through its own synchronizer and gives no pready for an
+   acknowledge that reaches it during the reset. It requests the access again,
+   so a write lands and a read returns the value after the reset. An access
+   whose pready is already high when the reset falls has ended, and ID and
+   INFO, which the pclk half answers itself, complete at once. ig_ready stays
+   low and no egress position is taken until queue initialization ends. The
+   traffic configuration returns to its reset values, so software must enable
+   the ports again. The rate selects return to 100G.
 
 presetn alone
    Traffic and its configuration are untouched. An access in progress is

@@ -56,7 +56,7 @@ reason = "the register bridge's four-phase request and acknowledge, and each clo
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_clkmux*.u_otu*_rst_sync.stage*_q", "u_core_rst_sync.stage1_q", "u_core_rst_sync.stage2_q"]
+to = ["u_clkmux*.u_otu*_rst_sync.stage*_q", "u_core_rst_sync.stage1_q", "u_core_rst_sync.stage2_q", "u_apb_core_rst_sync.stage1_q", "u_apb_core_rst_sync.stage2_q"]
 reason = "outside pin; asserts asynchronously and is released through a synchronizer in each clock it reaches"
 
 [[crossing]]

@@ -1690,6 +1690,98 @@ module osux_tb;
     check_all_counters(0);
   endtask
 
+  // core resets mid-access and at 10G
+
+  realtime access_margin;
+
+  // A core reset of minimum length falls fall_after into the access, counted
+  // from its setup phase. The access must end after the queue initialization,
+  // and a write then lands.
+  task automatic access_across_core_reset(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                                          input realtime fall_after, output logic [31:0] read_data);
+    string kind;
+    bit error;
+    bit abandoned;
+    realtime t_begin;
+    realtime t_end;
+    realtime released;
+    realtime init_end;
+
+    kind = write ? "write" : "read";
+    @(negedge pclk);
+    @(negedge pclk);
+    fork
+      apb_access(write, addr, data, 4'hF, read_data, error, t_begin, t_end, abandoned);
+      begin
+        @(negedge pclk);
+        #(fall_after);
+        core_reset_assert();
+        #(40.0);
+        core_reset_release(0, 0, 0);
+        released = $realtime;
+      end
+    join
+
+    init_end = released + 256 * core_period;
+    $display("bench: %s of %04h, core reset %0.1f ns into it, ended %0.1f ns after the initialization", kind, addr,
+             fall_after, t_end - init_end);
+    if (t_end - init_end < access_margin)
+      access_margin = t_end - init_end;
+    if (abandoned) begin
+      model.fail("APB", $sformatf("%s of %04h across a core reset did not end", kind, addr));
+      return;
+    end
+    if (t_end < init_end)
+      model.fail("APB", $sformatf("%s of %04h ended %0.1f ns after core_rst_n fell, before the queue initialization", kind,
+                                  addr, t_end - t_begin - fall_after));
+    if (error)
+      model.fail("APB", $sformatf("%s of %04h across a core reset gave pslverr", kind, addr));
+    if (write) begin
+      model.write_begin(addr, data, 4'hF, t_end);
+      model.write_end(addr, t_end);
+    end else begin
+      model.check_read(addr, read_data);
+    end
+  endtask
+
+  // Each core reset meets ports at 10G at other phases of their clocks. The
+  // sweep writes a port to 10G just before each reset, so that some resets
+  // land while that port's 10G enable is rising.
+  task automatic run_core_reset();
+    logic [31:0] value;
+
+    access_margin = 1.0e9;
+    power_on(40.0, 30.0, 40.0);
+    check_identity();
+    for (int port = 0; port < PORTS; port++)
+      line_checks[port] = 0;
+
+    // a read caught by the reset, with every port at 10G
+    apb_write(port_addr(3, SLOT_LIMIT), 9);
+    for (int port = 0; port < PORTS; port++) begin
+      rate_10g[port] = 1;
+      apb_write(port_addr(port, PORT_CTRL), 32'h2);
+    end
+    for (int port = 0; port < PORTS; port++)
+      wait_clock_status(port, 1);
+    access_across_core_reset(0, port_addr(3, SLOT_LIMIT), 0, 27.0, value);
+    for (int port = 0; port < PORTS; port++)
+      wait_clock_status(port, 0);
+
+    // a write caught by the reset
+    access_across_core_reset(1, port_addr(1, SLOT_LIMIT), 17, 27.0, value);
+    read_reg(port_addr(1, SLOT_LIMIT), value);
+
+    // rate writes caught by the reset, each port ending at 10G
+    for (int port = 0; port < 6; port++) begin
+      access_across_core_reset(1, port_addr(port, PORT_CTRL), 32'h2, 12.0 + 4.0 * port, value);
+      rate_10g[port] = 1;
+      wait_clock_status(port, 1);
+    end
+
+    $display("FIGURE core_reset_access_margin_ns %0.1f", access_margin);
+  endtask
+
   initial begin
     int limit_us;
     core_rst_n = 1;
@@ -1763,6 +1855,7 @@ module osux_tb;
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
       "rate_switch": run_rate_switch();
+      "core_reset": run_core_reset();
       default: model.fail("BENCH", $sformatf("no run named %s", test_name));
     endcase
     finish_run();

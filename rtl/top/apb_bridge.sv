@@ -3,6 +3,7 @@ module apb_bridge
 (
   input  logic        pclk,
   input  logic        prst_n,
+  input  logic        apb_core_rst_n,
   input  logic        psel,
   input  logic        pwrite,
   input  logic [15:2] paddr,
@@ -95,10 +96,15 @@ module apb_bridge
             p_state <= P_WAIT;
           end
         end
+        // An acknowledge that arrives while the core reset is asserted ends
+        // the handshake without pready. The master still holds the access,
+        // so P_IDLE requests it again and the core carries it out after the
+        // queue initialization. Only pready samples the reset, which asserts
+        // asynchronously, so no other flop can take a different decision.
         P_WAIT: begin
           if (ack_pclk) begin
             req <= 1'b0;
-            pready <= 1'b1;
+            pready <= apb_core_rst_n;
             pslverr <= resp_err;
             p_state <= P_RESPOND;
           end

@@ -3,6 +3,7 @@ module apb_regs
 (
   input  logic                       pclk,
   input  logic                       prst_n,
+  input  logic                       apb_core_rst_n,
   input  logic                       psel,
   input  logic                       pwrite,
   input  logic [15:2]                paddr,
@@ -57,27 +58,28 @@ module apb_regs
   logic        acc_err;
 
   apb_bridge u_bridge (
-    .pclk       (pclk),
-    .prst_n     (prst_n),
-    .psel       (psel),
-    .pwrite     (pwrite),
-    .paddr      (paddr),
-    .pstrb      (pstrb),
-    .pwdata     (pwdata),
-    .prdata     (prdata),
-    .pready     (pready),
-    .pslverr    (pslverr),
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .core_ready (core_ready),
-    .acc_start  (acc_start),
-    .acc_write  (acc_write),
-    .acc_addr   (acc_addr),
-    .acc_wdata  (acc_wdata),
-    .acc_strb   (acc_strb),
-    .acc_done   (acc_done),
-    .acc_rdata  (acc_rdata),
-    .acc_err    (acc_err)
+    .pclk           (pclk),
+    .prst_n         (prst_n),
+    .apb_core_rst_n (apb_core_rst_n),
+    .psel           (psel),
+    .pwrite         (pwrite),
+    .paddr          (paddr),
+    .pstrb          (pstrb),
+    .pwdata         (pwdata),
+    .prdata         (prdata),
+    .pready         (pready),
+    .pslverr        (pslverr),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .core_ready     (core_ready),
+    .acc_start      (acc_start),
+    .acc_write      (acc_write),
+    .acc_addr       (acc_addr),
+    .acc_wdata      (acc_wdata),
+    .acc_strb       (acc_strb),
+    .acc_done       (acc_done),
+    .acc_rdata      (acc_rdata),
+    .acc_err        (acc_err)
   );
 
   core_regs u_core_regs (

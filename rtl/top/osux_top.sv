@@ -106,6 +106,7 @@ module osux_top
   logic rst_n;
   logic apb_clk;
   logic prst_n;
+  logic apb_core_rst_n;
 
   logic [NUM_PORTS-1:0] otu4_clk;
   logic [NUM_PORTS-1:0] otu2_clk;
@@ -354,6 +355,13 @@ module osux_top
     .rst_in_n  (presetn),
     .scan_mode (scan_mode),
     .rst_out_n (prst_n)
+  );
+
+  reset_sync u_apb_core_rst_sync (
+    .clk       (apb_clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (apb_core_rst_n)
   );
 
   // port clocks
@@ -1786,6 +1794,7 @@ module osux_top
   apb_regs u_apb_regs (
     .pclk           (apb_clk),
     .prst_n         (prst_n),
+    .apb_core_rst_n (apb_core_rst_n),
     .psel           (apb_psel),
     .pwrite         (apb_pwrite),
     .paddr          (apb_paddr[15:2]),

@@ -1695,10 +1695,11 @@ module osux_tb;
   realtime access_margin;
 
   // A core reset of minimum length falls fall_after into the access, counted
-  // from its setup phase. The access must end after the queue initialization,
-  // and a write then lands.
+  // from its setup phase. Unless pready was already high when it fell, the
+  // access must end after the queue initialization, and a write then lands.
   task automatic access_across_core_reset(input bit write, input logic [15:0] addr, input logic [31:0] data,
-                                          input realtime fall_after, output logic [31:0] read_data);
+                                          input realtime fall_after, output logic [31:0] read_data,
+                                          output bit landed);
     string kind;
     bit error;
     bit abandoned;
@@ -1723,14 +1724,20 @@ module osux_tb;
     join
 
     init_end = released + 256 * core_period;
-    $display("bench: %s of %04h, core reset %0.1f ns into it, ended %0.1f ns after the initialization", kind, addr,
-             fall_after, t_end - init_end);
-    if (t_end - init_end < access_margin)
-      access_margin = t_end - init_end;
+    landed = 0;
     if (abandoned) begin
       model.fail("APB", $sformatf("%s of %04h across a core reset did not end", kind, addr));
       return;
     end
+    if (t_end - t_begin - fall_after <= 5.0) begin
+      $display("bench: %s of %04h, core reset %0.1f ns into it, had ended", kind, addr, fall_after);
+      return;
+    end
+    landed = 1;
+    $display("bench: %s of %04h, core reset %0.1f ns into it, ended %0.1f ns after the initialization", kind, addr,
+             fall_after, t_end - init_end);
+    if (t_end - init_end < access_margin)
+      access_margin = t_end - init_end;
     if (t_end < init_end)
       model.fail("APB", $sformatf("%s of %04h ended %0.1f ns after core_rst_n fell, before the queue initialization", kind,
                                   addr, t_end - t_begin - fall_after));
@@ -1746,10 +1753,21 @@ module osux_tb;
 
   // Each core reset meets ports at 10G at other phases of their clocks. The
   // sweep writes a port to 10G just before each reset, so that some resets
-  // land while that port's 10G enable is rising.
+  // land while that port's 10G enable is rising. Longer sweeps than the
+  // default six trials are for runs outside the list.
   task automatic run_core_reset();
     logic [31:0] value;
+    bit landed;
+    int trials;
+    real first_ns;
+    real step_ns;
 
+    if (!$value$plusargs("trials=%d", trials))
+      trials = 6;
+    if (!$value$plusargs("first_ns=%f", first_ns))
+      first_ns = 12.0;
+    if (!$value$plusargs("step_ns=%f", step_ns))
+      step_ns = 4.0;
     access_margin = 1.0e9;
     power_on(40.0, 30.0, 40.0);
     check_identity();
@@ -1764,19 +1782,25 @@ module osux_tb;
     end
     for (int port = 0; port < PORTS; port++)
       wait_clock_status(port, 1);
-    access_across_core_reset(0, port_addr(3, SLOT_LIMIT), 0, 27.0, value);
+    access_across_core_reset(0, port_addr(3, SLOT_LIMIT), 0, 27.0, value, landed);
+    if (!landed)
+      model.fail("BENCH", "the read ended before the core reset fell, so it tested nothing");
     for (int port = 0; port < PORTS; port++)
       wait_clock_status(port, 0);
 
     // a write caught by the reset
-    access_across_core_reset(1, port_addr(1, SLOT_LIMIT), 17, 27.0, value);
+    access_across_core_reset(1, port_addr(1, SLOT_LIMIT), 17, 27.0, value, landed);
+    if (!landed)
+      model.fail("BENCH", "the write ended before the core reset fell, so it tested nothing");
     read_reg(port_addr(1, SLOT_LIMIT), value);
 
-    // rate writes caught by the reset, each port ending at 10G
-    for (int port = 0; port < 6; port++) begin
-      access_across_core_reset(1, port_addr(port, PORT_CTRL), 32'h2, 12.0 + 4.0 * port, value);
-      rate_10g[port] = 1;
-      wait_clock_status(port, 1);
+    // rate writes caught by the reset
+    for (int trial = 0; trial < trials; trial++) begin
+      int port;
+      port = trial % PORTS;
+      access_across_core_reset(1, port_addr(port, PORT_CTRL), 32'h2, first_ns + step_ns * trial, value, landed);
+      rate_10g[port] = landed;
+      wait_clock_status(port, landed);
     end
 
     $display("FIGURE core_reset_access_margin_ns %0.1f", access_margin);

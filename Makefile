@@ -125,15 +125,16 @@ mux-sim-sdf: $(SIM_TOP_SDF)
 mux-sim-bad:
 	scripts/mux_sim/run_bad_inputs.sh $(SIM_TOP_NETLIST)
 
-# rate switch under traffic on the routed netlists of both levels, at zero delay and with the delays of
-# the routed layouts at each corner of RATE_SIM_CORNERS (make -j3 runs the corners side by side)
+# rate switch under traffic, with core resets while every port runs at 10G, on the routed netlists of both
+# levels, at zero delay and with the delays of the routed layouts at each corner of RATE_SIM_CORNERS (make -j3
+# runs the corners side by side)
 .PHONY: rate-sim rate-sim-sdf rate-sim-bad
 SIM_PORT_ODB ?= build/pnr/osux_port/final.odb
 SIM_PORT_SPEF ?= build/pnr/osux_port/final.spef
 SIM_TOP_SPEF ?= build/pnr/osux_top/final_otu4_CORNER.spef
 RATE_SIM_DIR ?= build/rate_sim
 RATE_SIM_CORNERS ?= tt
-RATE_SIM_ARGS ?= +test=rate_switch +together_ns=2000
+RATE_SIM_ARGS ?= +test=rate_switch +together_ns=2000 +core_resets=4
 
 rate-sim:
 	scripts/rate_sim/run_rate_sim.sh zero_delay $(SIM_TOP_NETLIST) $(SIM_PORT_NETLIST) -- $(RATE_SIM_ARGS)

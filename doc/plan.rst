@@ -155,17 +155,23 @@ shorter than the shorter half period of the two clocks, 572.4 ps.
 
 The port clock must keep running through a core reset, because the port side
 of each partition keeps running then. Only the 10G side's reset synchronizer
-and enable synchronizer are reset (asynchronously, by core_rst_n). The 100G
-enable synchronizer and both falling-edge status flops have no reset. A core
-reset returns the rate select to 0, so the clock hands over from 10G to 100G
-by the normal glitch-free path, and at 100G it never stops. core_regs passes a
-rate change to the multiplexer at most once every 96 core cycles (71 ns),
-because a select that toggles faster than both synchronizers settle can
-enable both gates; in 4,000 random toggles spaced 1 to 61 ns this happened
+and enable synchronizer are reset. The reset synchronizer takes core_rst_n
+asynchronously, and the enable synchronizer is cleared from it at the next
+rising edge of otu2_clk, so the gate's enable falls just after a rising edge,
+while the latch is closed, and the 10G gate ends on a full high phase. The
+100G enable synchronizer and both falling-edge status flops have no reset. A
+core reset returns the rate select to 0, so the clock hands over from 10G to
+100G by the normal glitch-free path, and at 100G it never stops. core_regs
+passes a rate change to the multiplexer at most once every 96 core cycles
+(71 ns), because a select that toggles faster than both synchronizers settle
+can enable both gates; in 4,000 random toggles spaced 1 to 61 ns this happened
 549 times, and with 71 ns spacing never. The multiplexer's registers stay on
 the rate clocks in scan mode and are on no scan chain. An assertion in the
 multiplexer measures every output phase in simulation and fails under 572 ps
-outside scan mode and core reset.
+outside scan mode, core resets included. Only a core reset within the first
+100 ns of a run is exempt, because the multiplexer's registers may then still
+hold their unknown state from power-up. A second assertion fails if the 10G
+enable changes between a falling edge of otu2_clk and the next rising edge.
 
 In the otu4 and otu2 modes, case analysis holds the deselected gate's output
 at 0 and scan_mode at 0. The selected gate's enable is left free, because the
@@ -242,9 +248,8 @@ Resets
 
 Each reset asserts asynchronously and is released through a two-flop
 synchronizer in each clock that it reaches. Logic behind a synchronizer uses
-synchronous reset. The reset synchronizers and the port clock multiplexers'
-enable registers are the only flops with an asynchronous reset. In scan mode
-every synchronized reset is held inactive.
+synchronous reset. The reset synchronizers are the only flops with an
+asynchronous reset. In scan mode every synchronized reset is held inactive.
 
 A crossing buffer has one reset, the AND of core_rst_n and its port's
 line_rst_n, with a synchronizer on each side. Both sides enter the reset

@@ -1611,18 +1611,22 @@ module osux_tb;
     check_all_counters(1);
   endtask
 
-  // every port 100G to 10G and back while the others carry traffic, and all eight together if asked
+  // every port 100G to 10G and back while the others carry traffic, and all eight together if asked,
+  // with core resets while all eight run at 10G
   task automatic run_rate_switch();
     int queues[$];
     int dwell_ns;
     int single_ports;
     int together_ns;
+    int core_resets;
     if (!$value$plusargs("dwell_ns=%d", dwell_ns))
       dwell_ns = 600;
     if (!$value$plusargs("single=%h", single_ports))
       single_ports = 'hFF;
     if (!$value$plusargs("together_ns=%d", together_ns))
       together_ns = 0;
+    if (!$value$plusargs("core_resets=%d", core_resets))
+      core_resets = 0;
     model.findings = "DR-13";
     power_on(60.0, 60.0, 60.0);
     check_identity();
@@ -1676,6 +1680,24 @@ module osux_tb;
       for (int port = 0; port < PORTS; port++)
         traffic[port].active = 1;
       #(together_ns * 1.0);
+      for (int index = 0; index < core_resets; index++) begin
+        int cal_last_values[PORTS];
+        bit rates[PORTS];
+        int limits[PORTS];
+        for (int port = 0; port < PORTS; port++) begin
+          cal_last_values[port] = 0;
+          rates[port] = 1;
+          limits[port] = SLOT_LIMIT_DEFAULT;
+        end
+        @(negedge otu2_clk[0]);
+        #(1.7 * index);
+        $display("bench: core reset %0d at 10G, %0.1f ns after a fall of otu2_clk_0", index, 1.7 * index);
+        core_reset_assert();
+        #(40.0);
+        core_reset_release(0, 0, 0);
+        restore_ports(cal_last_values, rates, limits);
+        #(500.0);
+      end
       for (int port = 0; port < PORTS; port++)
         pause_line(port);
       for (int port = 0; port < PORTS; port++)

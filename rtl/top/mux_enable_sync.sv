@@ -7,9 +7,11 @@ module mux_enable_sync (
 
   logic stage1;
 
-  // Unlike sync_2ff, this pair resets asynchronously. A core reset then
-  // closes the clock gate without waiting for an edge of the rate clock.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The clear is synchronous, so that a core reset moves the clock gate's
+  // enable only just after a rising edge, while the gate's latch is closed.
+  // An asynchronous clear could land in the latch's setup and hold window
+  // and cut a runt pulse.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1 <= 1'b0;
       q <= 1'b0;

@@ -25,10 +25,11 @@ module port_clk_mux (
   assign otu4_request = ~rate_sel & otu2_stopped;
   assign otu2_request = rate_sel & otu4_stopped;
 
-  // A core reset clears only the 10G side, at once. The 100G side is not
-  // held, because the partition's port side must keep its clock through a
-  // core reset. It takes over once the 10G gate has stopped, as after a
-  // rate switch, since rate_sel also returns to 0.
+  // A core reset clears only the 10G side, at the next rising edge of
+  // otu2_clk. The 100G side is not held, because the partition's port side
+  // must keep its clock through a core reset. It takes over once the 10G
+  // gate has stopped, as after a rate switch, since rate_sel also returns
+  // to 0.
   reset_sync u_otu2_rst_sync (
     .clk       (otu2_clk),
     .rst_in_n  (rst_n),
@@ -92,11 +93,18 @@ module port_clk_mux (
     .clk_out (port_clk)
   );
 
-  // The check is off during core reset, which also covers the unknown state
-  // at power-up. Time is taken in whole picoseconds, so the simulation's
+  // checks
+  // The phase check is off in scan mode, and in a core reset within the
+  // first 100 ns: at power-up the multiplexer's registers start unknown and
+  // are flushed within two otu2 cycles and three otu4 cycles of the clocks
+  // starting. Time is taken in whole picoseconds, so the simulation's
   // precision must be 1 ps or finer.
-  phase_min: assert property (@(port_clk) disable iff (scan_mode || !rst_n)
+  phase_min: assert property (@(port_clk) disable iff (scan_mode || !rst_n && $realtime < 100ns)
     $past(longint'($realtime / 1ps)) == 0
     || longint'($realtime / 1ps) - $past(longint'($realtime / 1ps)) >= 572);
+
+  // the 10G enable holds from each falling edge of otu2_clk to the next rising edge
+  otu2_enable_held: assert property (@(otu2_clk) disable iff (scan_mode)
+    !otu2_clk && $past(otu2_clk) |-> otu2_enable == $past(otu2_enable));
 
 endmodule

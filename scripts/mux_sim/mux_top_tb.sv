@@ -207,6 +207,27 @@ module mux_top_tb;
     #(SETTLE);
     check_rates("100G after a core reset");
 
+    // more core resets with every port at 10G, at other phases of the 10G clocks
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < PORTS; n++) begin
+        set_rate(n, 1'b1);
+      end
+      #(SETTLE);
+      check_rates($sformatf("10G before core reset %0d", round));
+      #(round * 2988ps);
+      for (int n = 0; n < PORTS; n++) begin
+        open_window(n, 40ns + SWITCH_WINDOW);
+      end
+      core_rst_n = 1'b0;
+      #40ns;
+      core_rst_n = 1'b1;
+      for (int n = 0; n < PORTS; n++) begin
+        expected_half[n] = OTU4_HALF_PS;
+      end
+      #(SETTLE);
+      check_rates($sformatf("100G after core reset %0d", round));
+    end
+
     // the even ports end at 10G, the odd ones at 100G
     for (int n = 0; n < PORTS; n += 2) begin
       set_rate(n, 1'b1);
@@ -232,8 +253,8 @@ module mux_top_tb;
   end
 
   initial begin
-    #20us;
-    $display("muxsim: watchdog at 20 us");
+    #40us;
+    $display("muxsim: watchdog at 40 us");
     $display("MUXSIM FAIL");
     $finish;
   end

@@ -158,20 +158,25 @@ of each partition keeps running then. Only the 10G side's reset synchronizer
 and enable synchronizer are reset. The reset synchronizer takes core_rst_n
 asynchronously, and the enable synchronizer is cleared from it at the next
 rising edge of otu2_clk, so the gate's enable falls just after a rising edge,
-while the latch is closed, and the 10G gate ends on a full high phase. The
-100G enable synchronizer and both falling-edge status flops have no reset. A
-core reset returns the rate select to 0, so the clock hands over from 10G to
-100G by the normal glitch-free path, and at 100G it never stops. core_regs
-passes a rate change to the multiplexer at most once every 96 core cycles
-(71 ns), because a select that toggles faster than both synchronizers settle
-can enable both gates; in 4,000 random toggles spaced 1 to 61 ns this happened
-549 times, and with 71 ns spacing never. The multiplexer's registers stay on
-the rate clocks in scan mode and are on no scan chain. An assertion in the
-multiplexer measures every output phase in simulation and fails under 572 ps
-outside scan mode, core resets included. Only a core reset within the first
-100 ns of a run is exempt, because the multiplexer's registers may then still
-hold their unknown state from power-up. A second assertion fails if the 10G
-enable changes between a falling edge of otu2_clk and the next rising edge.
+while the latch is closed, and the 10G gate ends on a full high phase. At
+power-up the enable keeps its unknown state until that edge, while every reset
+is still held. The 100G enable synchronizer and both falling-edge status flops
+have no reset. A core reset returns the rate select to 0, so the clock hands
+over from 10G to 100G by the normal glitch-free path, and at 100G it never
+stops. core_regs passes a rate change to the multiplexer at most once every 96
+core cycles (71 ns), because a select that toggles faster than both
+synchronizers settle can enable both gates; in 4,000 random toggles spaced 1
+to 61 ns this happened 549 times, and with 71 ns spacing never. A core reset
+returns the select to 100G without the hold-off. That is safe, because the 10G
+gate opens only at the rising edge after its status has fallen, and the 100G
+side closes again within three otu4 periods of that fall. The multiplexer's
+registers stay on the rate clocks in scan mode and are on no scan chain. An
+assertion in the multiplexer measures every output phase in simulation and
+fails under 572 ps outside scan mode, core resets included. Only a core reset
+within the first 100 ns of a run is exempt, because the multiplexer's
+registers may then still hold their unknown state from power-up. A second
+assertion fails if the 10G enable changes between a falling edge of otu2_clk
+and the next rising edge.
 
 In the otu4 and otu2 modes, case analysis holds the deselected gate's output
 at 0 and scan_mode at 0. The selected gate's enable is left free, because the

@@ -389,3 +389,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 26,127
      - top-signoff-fourth
+   * - APB access and 10G gate enable at a core reset, bench run core_reset (RTL and synthesis only, not laid out)
+     - top
+     - synthesis; bench list passes
+     - -386.7 (estimate, unchanged)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,415
+     - apb-and-gate-reset

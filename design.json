@@ -212,7 +212,8 @@
       "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=rate_switch",
-      "+test=held_slots"
+      "+test=held_slots",
+      "+test=core_reset"
     ]
   },
   "spec": "doc/plan.rst",

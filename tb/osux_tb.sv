@@ -1611,18 +1611,22 @@ module osux_tb;
     check_all_counters(1);
   endtask
 
-  // every port 100G to 10G and back while the others carry traffic, and all eight together if asked
+  // every port 100G to 10G and back while the others carry traffic, and all eight together if asked,
+  // with core resets while all eight run at 10G
   task automatic run_rate_switch();
     int queues[$];
     int dwell_ns;
     int single_ports;
     int together_ns;
+    int core_resets;
     if (!$value$plusargs("dwell_ns=%d", dwell_ns))
       dwell_ns = 600;
     if (!$value$plusargs("single=%h", single_ports))
       single_ports = 'hFF;
     if (!$value$plusargs("together_ns=%d", together_ns))
       together_ns = 0;
+    if (!$value$plusargs("core_resets=%d", core_resets))
+      core_resets = 0;
     model.findings = "DR-13";
     power_on(60.0, 60.0, 60.0);
     check_identity();
@@ -1676,6 +1680,24 @@ module osux_tb;
       for (int port = 0; port < PORTS; port++)
         traffic[port].active = 1;
       #(together_ns * 1.0);
+      for (int index = 0; index < core_resets; index++) begin
+        int cal_last_values[PORTS];
+        bit rates[PORTS];
+        int limits[PORTS];
+        for (int port = 0; port < PORTS; port++) begin
+          cal_last_values[port] = 0;
+          rates[port] = 1;
+          limits[port] = SLOT_LIMIT_DEFAULT;
+        end
+        @(negedge otu2_clk[0]);
+        #(1.7 * index);
+        $display("bench: core reset %0d at 10G, %0.1f ns after a fall of otu2_clk_0", index, 1.7 * index);
+        core_reset_assert();
+        #(40.0);
+        core_reset_release(0, 0, 0);
+        restore_ports(cal_last_values, rates, limits);
+        #(500.0);
+      end
       for (int port = 0; port < PORTS; port++)
         pause_line(port);
       for (int port = 0; port < PORTS; port++)
@@ -1774,6 +1796,122 @@ module osux_tb;
     check_all_counters(0);
   endtask
 
+  // core resets mid-access and at 10G
+
+  realtime access_margin;
+
+  // A core reset of minimum length falls fall_after into the access, counted
+  // from its setup phase. Unless pready was already high when it fell, the
+  // access must end after the queue initialization, and a write then lands.
+  task automatic access_across_core_reset(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                                          input realtime fall_after, output logic [31:0] read_data,
+                                          output bit landed);
+    string kind;
+    bit error;
+    bit abandoned;
+    realtime t_begin;
+    realtime t_end;
+    realtime released;
+    realtime init_end;
+
+    kind = write ? "write" : "read";
+    @(negedge pclk);
+    @(negedge pclk);
+    fork
+      apb_access(write, addr, data, 4'hF, read_data, error, t_begin, t_end, abandoned);
+      begin
+        @(negedge pclk);
+        #(fall_after);
+        core_reset_assert();
+        #(40.0);
+        core_reset_release(0, 0, 0);
+        released = $realtime;
+      end
+    join
+
+    init_end = released + 256 * core_period;
+    landed = 0;
+    if (abandoned) begin
+      model.fail("APB", $sformatf("%s of %04h across a core reset did not end", kind, addr));
+      return;
+    end
+    if (t_end - t_begin - fall_after <= 5.0) begin
+      $display("bench: %s of %04h, core reset %0.1f ns into it, had ended", kind, addr, fall_after);
+      return;
+    end
+    landed = 1;
+    $display("bench: %s of %04h, core reset %0.1f ns into it, ended %0.1f ns after the initialization", kind, addr,
+             fall_after, t_end - init_end);
+    if (t_end - init_end < access_margin)
+      access_margin = t_end - init_end;
+    if (t_end < init_end)
+      model.fail("APB", $sformatf("%s of %04h ended %0.1f ns after core_rst_n fell, before the queue initialization", kind,
+                                  addr, t_end - t_begin - fall_after));
+    if (error)
+      model.fail("APB", $sformatf("%s of %04h across a core reset gave pslverr", kind, addr));
+    if (write) begin
+      model.write_begin(addr, data, 4'hF, t_end);
+      model.write_end(addr, t_end);
+    end else begin
+      model.check_read(addr, read_data);
+    end
+  endtask
+
+  // Each core reset meets ports at 10G at other phases of their clocks. The
+  // sweep writes a port to 10G just before each reset, so that some resets
+  // land while that port's 10G enable is rising. Longer sweeps than the
+  // default six trials are for runs outside the list.
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit landed;
+    int trials;
+    real first_ns;
+    real step_ns;
+
+    if (!$value$plusargs("trials=%d", trials))
+      trials = 6;
+    if (!$value$plusargs("first_ns=%f", first_ns))
+      first_ns = 12.0;
+    if (!$value$plusargs("step_ns=%f", step_ns))
+      step_ns = 4.0;
+    access_margin = 1.0e9;
+    power_on(40.0, 30.0, 40.0);
+    check_identity();
+    for (int port = 0; port < PORTS; port++)
+      line_checks[port] = 0;
+
+    // a read caught by the reset, with every port at 10G
+    apb_write(port_addr(3, SLOT_LIMIT), 9);
+    for (int port = 0; port < PORTS; port++) begin
+      rate_10g[port] = 1;
+      apb_write(port_addr(port, PORT_CTRL), 32'h2);
+    end
+    for (int port = 0; port < PORTS; port++)
+      wait_clock_status(port, 1);
+    access_across_core_reset(0, port_addr(3, SLOT_LIMIT), 0, 27.0, value, landed);
+    if (!landed)
+      model.fail("BENCH", "the read ended before the core reset fell, so it tested nothing");
+    for (int port = 0; port < PORTS; port++)
+      wait_clock_status(port, 0);
+
+    // a write caught by the reset
+    access_across_core_reset(1, port_addr(1, SLOT_LIMIT), 17, 27.0, value, landed);
+    if (!landed)
+      model.fail("BENCH", "the write ended before the core reset fell, so it tested nothing");
+    read_reg(port_addr(1, SLOT_LIMIT), value);
+
+    // rate writes caught by the reset
+    for (int trial = 0; trial < trials; trial++) begin
+      int port;
+      port = trial % PORTS;
+      access_across_core_reset(1, port_addr(port, PORT_CTRL), 32'h2, first_ns + step_ns * trial, value, landed);
+      rate_10g[port] = landed;
+      wait_clock_status(port, landed);
+    end
+
+    $display("FIGURE core_reset_access_margin_ns %0.1f", access_margin);
+  endtask
+
   initial begin
     int limit_us;
     core_rst_n = 1;
@@ -1848,6 +1986,7 @@ module osux_tb;
       "reset_min": run_reset_min();
       "rate_switch": run_rate_switch();
       "held_slots": run_held_slots();
+      "core_reset": run_core_reset();
       default: model.fail("BENCH", $sformatf("no run named %s", test_name));
     endcase
     finish_run();

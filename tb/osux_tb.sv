@@ -1690,6 +1690,142 @@ module osux_tb;
     check_all_counters(0);
   endtask
 
+  // many 100G senders into one egress
+  // Egress 2 holds every frame (disabled with seven senders, an invalid
+  // calendar position with eight), or with +dequeue=1 sends at line rate
+  // from the queues used. Sender 3 sends every fourth frame to egress 6, and
+  // the frames still held are swept by a line reset after each burst.
+  localparam int RATE_EGRESS = 2;
+  localparam int RATE_OTHER = 6;
+  localparam int RATE_MIXED = 3;
+
+  task automatic enqueue_burst(int senders, int spread, int dequeue, int frames);
+    int queues[$];
+    int expected;
+    int reached;
+    int started;
+    int sent_before;
+    int counts[3];
+    int counts_before[3];
+    logic [31:0] value;
+
+    for (int port = 0; port < PORTS; port++)
+      set_conn(port, 40, 1, RATE_EGRESS, spread ? 10 + port : 10, 100 + port);
+    queues = '{-1};
+    if (dequeue)
+      queues = spread ? '{10, 11, 12, 13, 14, 15, 16, 17} : '{10};
+    set_calendar(RATE_EGRESS, queues);
+    if (senders == 8 || dequeue)
+      enable_port(RATE_EGRESS, 0);
+
+    counts_before = '{0, 0, 0};
+    for (int port = 0; port < PORTS; port++) begin
+      read_reg(port_addr(port, RX_FULL_DROPS), value);
+      counts_before[0] += int'(value);
+      read_reg(port_addr(port, ABORTS), value);
+      counts_before[1] += int'(value);
+      read_reg(port_addr(port, LIMIT_DROPS), value);
+      counts_before[2] += int'(value);
+    end
+    read_reg(port_addr(RATE_EGRESS, TX_FRAMES), value);
+    sent_before = int'(value);
+
+    // the burst
+    model.may_fill[RATE_EGRESS] = 1;
+    expected = 0;
+    started = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      if ((port == RATE_EGRESS && senders != 8) || started == senders)
+        continue;
+      started++;
+      set_tpns(port, port == RATE_MIXED ? '{40, 40, 40, 41} : '{40});
+      traffic[port].frames_left = frames;
+      traffic[port].active = 1;
+      expected += port == RATE_MIXED ? frames - frames / 4 : frames;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      while (traffic[port].active && (traffic[port].frames_left != 0 || rx_busy[port]))
+        #(10.0);
+      traffic[port].active = 0;
+    end
+    if (dequeue) begin
+      do begin
+        #(200.0);
+        read_reg(port_addr(RATE_EGRESS, QUEUED), value);
+      end while (value[8:0] != 0 && $realtime < time_limit - 3000.0);
+      read_reg(port_addr(RATE_EGRESS, TX_FRAMES), value);
+      reached = int'(value) - sent_before;
+    end else begin
+      wait_queued(RATE_EGRESS, expected, 600.0, reached);
+    end
+
+    counts = '{0, 0, 0};
+    for (int port = 0; port < PORTS; port++) begin
+      read_reg(port_addr(port, RX_FULL_DROPS), value);
+      counts[0] += int'(value);
+      read_reg(port_addr(port, ABORTS), value);
+      counts[1] += int'(value);
+      read_reg(port_addr(port, LIMIT_DROPS), value);
+      counts[2] += int'(value);
+    end
+    for (int kind = 0; kind < 3; kind++)
+      counts[kind] -= counts_before[kind];
+    $display("FIGURE enqueue_rate_sent %0d", expected);
+    $display("FIGURE enqueue_rate_held %0d", reached);
+    $display("FIGURE enqueue_rate_full_drops %0d", counts[0]);
+    $display("FIGURE enqueue_rate_aborts %0d", counts[1]);
+    $display("FIGURE enqueue_rate_limit_drops %0d", counts[2]);
+    if (reached != expected || counts[0] != 0 || counts[1] != 0 || counts[2] != 0)
+      model.fail("DR-3", $sformatf("%0d senders into %0d queues of egress %0d: %0d of %0d frames held, %0d dropped at word 0, %0d cut, %0d refused",
+                                   senders, spread ? senders : 1, RATE_EGRESS, reached, expected,
+                                   counts[0], counts[1], counts[2]));
+
+    // the sweep
+    line_reset(RATE_EGRESS, 40.0, 0, 0);
+    read_reg(port_addr(RATE_EGRESS, QUEUED), value);
+    if (value[8:0] != 0)
+      model.fail("DR-15", $sformatf("egress %0d holds %0d frames after its sweep", RATE_EGRESS, value[8:0]));
+    model.may_fill[RATE_EGRESS] = 0;
+  endtask
+
+  // without +senders, seven senders into one queue and then eight into different queues
+  task automatic run_enqueue_rate();
+    int senders;
+    int spread;
+    int dequeue;
+    int frames;
+    int queues[$];
+
+    if (!$value$plusargs("spread=%d", spread))
+      spread = 0;
+    if (!$value$plusargs("dequeue=%d", dequeue))
+      dequeue = 0;
+    if (!$value$plusargs("frames=%d", frames))
+      frames = 24;
+    model.findings = "DR-3";
+    power_on(60.0, 60.0, 60.0);
+    check_identity();
+
+    for (int port = 0; port < PORTS; port++)
+      set_conn(port, 41, 1, RATE_OTHER, 5, 120 + port);
+    apb_write(port_addr(RATE_EGRESS, SLOT_LIMIT), 511);
+    queues = '{5};
+    set_calendar(RATE_OTHER, queues);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port != RATE_EGRESS)
+        enable_port(port, 0);
+    end
+
+    if ($value$plusargs("senders=%d", senders)) begin
+      enqueue_burst(senders, spread, dequeue, frames);
+    end else begin
+      enqueue_burst(7, 0, 0, frames);
+      enqueue_burst(8, 1, 0, frames);
+    end
+    drain(2000.0);
+    check_all_counters(0);
+  endtask
+
   initial begin
     int limit_us;
     core_rst_n = 1;
@@ -1763,6 +1899,7 @@ module osux_tb;
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
       "rate_switch": run_rate_switch();
+      "enqueue_rate": run_enqueue_rate();
       default: model.fail("BENCH", $sformatf("no run named %s", test_name));
     endcase
     finish_run();

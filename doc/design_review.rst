@@ -91,13 +91,15 @@ run that covers the finding.
        read either send A again after its slot was freed or lose B and leak
        its slot. Two enqueues within three cycles overwrite one link.
      - serious
-     - Each queue engine executes one operation at a time, from its first
-       read to its last write, so no operation reads state that another is
-       about to change, and the scheduler frees a slot only after the engine
-       has finished its dequeue. A last write lands in the cycle in which the
-       next operation sets up its first read, and an enqueue that gives way
-       to a dequeue has written nothing.
-     - Murphi models of the protocol and of the engine; bench run ``queue``
+     - Each queue engine overlaps at most two enqueues, and the second takes
+       the first's write data when both name one queue. A dequeue reads only
+       after every enqueue in flight has written or given way, an enqueue
+       that gives way has written no queue entry, an enqueue of the queue
+       that a dequeue holds is added at the dequeue's own tail, and the
+       scheduler frees a slot only after the engine has finished its dequeue.
+     - Murphi models of the protocol and of the engine as it was at the
+       review (one operation at a time); bench runs ``queue`` and
+       ``enqueue_rate``
    * - DR-8
      - Case analysis that held the selected clock gate's enable at 1 left
        port_clk unclocked in the static timer, so about 2,090 line-side

@@ -561,14 +561,14 @@ Enqueue
 
 When the last sixth of a frame has been granted, port_in requests an enqueue
 of (egress, queue, slot, new TPN) from the queue engine of the egress port.
-The engine registers the requests, chooses one at a time for a one-entry
-stage, round robin over the ports, and acknowledges it in the cycle after it
-is chosen, two cycles after the request; a port holds its request until
-acknowledged and does not start its next frame's enqueue before. The stage
-takes the request's data in the acknowledge cycle, through a registered
-one-hot select, and the engine can start the enqueue in that same cycle. An
-ig_abort after allocation sends the slot to the engine as a discard, which
-frees it.
+The engine registers the requests, chooses at most one in each cycle, round
+robin over the ports, for a four-entry stage, and acknowledges it in the cycle
+after it is chosen, two cycles after the request; a port holds its request
+until acknowledged and does not start its next frame's enqueue before. The
+stage takes the request's data in the acknowledge cycle, through a registered
+one-hot select, and the enqueue can read queue_state from the next cycle. The
+stage is served in order. An ig_abort after allocation sends the slot to the
+engine as a discard, which frees it.
 
 port_in has two enqueue entries: the one it requests and one waiting behind
 it. A frame that ends before the previous enqueue was acknowledged goes into
@@ -591,9 +591,8 @@ next_tpn[7:0], the TPN of the frame that the link points to, and
 base_high[4:0] of next. The upper base bits are computed once, when a frame is
 enqueued, so that the dequeue answer needs only a 4-bit add after the macro.
 
-The engine executes one operation at a time, from start to its last write,
-so no operation can see state that another operation is about to change. The
-operations are:
+The engine overlaps enqueues and dequeues on queue_state and runs the sweep
+and the initialization alone. The operations are:
 
 .. list-table::
    :header-rows: 1
@@ -627,23 +626,42 @@ register), so the calendar path has a fixed latency when the engine is idle.
 The answer is loaded straight from the macro's read data. Every other
 decision on the read data is taken a cycle later from a registered copy, and
 the queue_state pins and the slot_link request leave the engine from flops.
-An operation's last queue_state write goes out in the cycle after it, in
-which the next operation can only set up a read, and done is signalled in
-that cycle.
+
+An enqueue reads its entry and writes it two cycles later, and the next
+enqueue may read in the cycle between, so queue_state takes an enqueue every
+two cycles (read, read, write, write). When both enqueues name one queue, the
+second takes the first's write data in place of the macro's read data. In
+each cycle queue_state goes, in this order, to a dequeue's read, an enqueue's
+write, a dequeue's write and an enqueue's read. An enqueue that has only read
+when a dequeue arrives gives way, and it and every later request are read
+again in order. From its read to its write a dequeue holds its queue, and
+enqueues of other queues go on meanwhile. An enqueue of the held queue waits
+until the dequeue has registered the entry. If the dequeue then writes a next
+head, the enqueue writes only the link at the dequeue's tail and becomes that
+tail, and the dequeue writes it with the head; otherwise it waits for the
+dequeue's write. A dequeue signals done with its write, or with its answer
+when the queue is empty.
+
 A slot_link access waits for its macro's arbiter, which grants one of the
 eight engines each cycle, round robin; read data returns in the cycle after
-the grant. The scheduler frees a dequeued slot only after both its last read
-grant and the engine's done signal, so no engine can still hold a slot that
-is freed. Because links are written only at the tail and read only at the
-head, and a slot is linked only while it is in a queue, the single-operation
-engine needs no forwarding. The ordering rules were model-checked before the
-RTL was written (see Model checking).
+the grant. An engine asks for a new access only while none of its own is
+out. A link write that finds the request taken waits in a one-entry hold
+register, and an enqueue that would find the hold register full gives way as
+it does to a dequeue. Link writes go out in the order of their enqueues, and
+a dequeue's link read goes only after every link write ahead of it, since one
+of them may be the link that it reads. The scheduler frees a dequeued slot
+only after both its last read grant and the engine's done signal, so no
+engine can still hold a slot that is freed. Because links are written only at
+the tail and read only at the head, and a slot is linked only while it is in
+a queue, no other forwarding is needed. The ordering rules were model-checked
+before the RTL was written (see Model checking).
 
-Operation cost at an idle link arbiter: dequeue 4 cycles, or 6 when it reads
-a link, and enqueue 3, or 4 when it writes a link. At 100G an egress port
-needs one dequeue and one enqueue every 18.55 cycles;
-two ingress ports at full rate into one egress need three operations, about
-14 cycles.
+Operation cost in queue_state cycles: an enqueue 2, a dequeue 2 and an
+enqueue of the queue that a dequeue holds none. A dequeue that arrives while
+enqueues are being read costs up to two cycles more, the cycle after deq_soon
+and the read that gives way. A 100G frame takes 18.55 cycles, so eight 100G
+ingress ports that send to one egress port use 16 of them, and 18 to 20 while
+that port also sends at 100G from queues that differ from frame to frame.
 
 Calendar scheduler
 ~~~~~~~~~~~~~~~~~~
@@ -702,15 +720,10 @@ seeds of eight. An assertion in ``cal_sched`` checks the bound for every
 position whose engine and read requests met no wait, and was seen to fail
 with the pins four cycles late.
 
-An enqueue takes three cycles, because its write goes out in the first cycle
-of the next operation. ``cal_sched`` raises ``deq_soon`` a cycle before a
-dequeue, which stops an engine from starting an enqueue that would delay it,
-and an enqueue that has only read when ``deq_soon`` rises gives way and
-starts again from the stage. Without these, dequeues waited behind enqueues
-and 100G egress ports sent idle OSUs. Enqueues also follow each other every
-three cycles, because eight ports that end frames together at one egress
-port must all be acknowledged within a frame time; at four cycles each,
-ingress crossing buffers overflowed in the bench's align run.
+``cal_sched`` raises ``deq_soon`` a cycle before a dequeue, which stops an
+engine from starting an enqueue read that would delay it, and an enqueue that
+has only read when the dequeue arrives gives way. Without these, dequeues
+waited behind enqueues and 100G egress ports sent idle OSUs.
 
 Model checking
 --------------
@@ -765,8 +778,9 @@ The models settled these rules:
 - The engine signals done after every dequeue, an empty one included, and
   answers a scheduler's next dequeue only after that done.
 
-The models leave out core reset and queue initialization, fairness and
-latency bounds of the arbiters (waits are unbounded), the frame counts against
+The models leave out core reset and queue initialization, the overlap of
+enqueues and dequeues in an engine (the engine model runs one operation at a
+time), fairness and latency bounds of the arbiters (waits are unbounded), the frame counts against
 the slot limits of other egress ports, the mapping of slots to link macros,
 the calendar and the credits. No counterexample was found on the correct
 models. The bench's queue run holds the directed cases that the broken

@@ -37,18 +37,11 @@ module queue_engine
   output logic                      init_done
 );
 
-  typedef enum logic [4:0] {
+  localparam int STAGE_DEPTH = 4;
+
+  typedef enum logic [2:0] {
     INIT,
-    IDLE,
-    DQ_READ,
-    DQ_DATA,
-    DQ_CHECK,
-    DQ_LINK,
-    DQ_LINK_DATA,
-    EQ_READ,
-    EQ_DATA,
-    EQ_LINK,
-    DISCARD,
+    RUN,
     SW_READ,
     SW_DATA,
     SW_CHECK,
@@ -56,6 +49,16 @@ module queue_engine
     SW_FREE,
     SW_CLEAR
   } state_t;
+
+  typedef enum logic [2:0] {
+    DQ_IDLE,
+    DQ_READ,
+    DQ_DATA,
+    DQ_CHECK,
+    DQ_LINK,
+    DQ_LINK_DATA,
+    DQ_WRITE
+  } dequeue_t;
 
   // base_high holds bits [10:6] of the slot's base address 6s
   typedef struct packed {
@@ -72,16 +75,22 @@ module queue_engine
     logic [7:0] next_tpn;
   } link_t;
 
+  typedef struct packed {
+    logic       discard;
+    logic [7:0] queue;
+    logic [8:0] slot;
+    logic [7:0] tpn;
+  } request_t;
+
   function automatic logic [4:0] base_high_of(logic [8:0] slot);
     return 5'((11'(slot) * 11'd6) >> 6);
   endfunction
 
   state_t      state;
+  dequeue_t    dequeue;
   logic [7:0]  index;
   logic        index_last;
   logic [8:0]  op_slot;
-  logic [7:0]  op_tpn;
-  logic [4:0]  op_base_high;
   logic [8:0]  tail;
   entry_t      entry;
   link_t       next_link;
@@ -92,22 +101,9 @@ module queue_engine
   entry_t      read_entry;
   link_t       read_link;
 
-  logic                 stage_valid;
-  logic                 stage_discard;
-  logic [7:0]           stage_queue;
-  logic [8:0]           stage_slot;
-  logic [7:0]           stage_tpn;
   logic                 choosing;
   logic [NUM_PORTS-1:0] chosen;
-  logic                 chosen_discard;
-  logic [7:0]           chosen_queue;
-  logic [8:0]           chosen_slot;
-  logic [7:0]           chosen_tpn;
-  logic                 offer_valid;
-  logic                 offer_discard;
-  logic [7:0]           offer_queue;
-  logic [8:0]           offer_slot;
-  logic [7:0]           offer_tpn;
+  request_t             chosen_request;
   logic [NUM_PORTS-1:0] requested;
   logic [NUM_PORTS-1:0] ack_before;
   logic [NUM_PORTS-1:0] eligible;
@@ -119,6 +115,55 @@ module queue_engine
   logic                 found;
   logic                 choose;
   logic                 enq_waiting;
+
+  request_t    stage [STAGE_DEPTH];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [2:0]  issue_pointer;
+  logic [2:0]  stage_fill;
+  request_t    oldest;
+  request_t    following;
+  logic        stage_empty;
+
+  logic        read_now;
+  logic        data_now;
+  logic        read_forward;
+  logic        data_forward;
+  logic        run;
+  logic        dequeue_start;
+  logic        dequeue_busy;
+  logic        dequeue_write;
+  logic        dequeue_holds;
+  logic        dequeue_clear;
+  logic [7:0]  dequeue_queue;
+  logic [7:0]  dequeue_queue_now;
+  logic [8:0]  dequeue_head;
+  logic        link_full;
+  logic        link_reading;
+  logic        dequeue_link_want;
+  logic        abandon;
+  logic        commit;
+  logic        commit_link;
+  logic        absorb;
+  logic        absorb_open;
+  logic [8:0]  absorb_tail;
+  logic        link_add;
+  logic [8:0]  link_add_slot;
+  entry_t      source;
+  entry_t      commit_entry;
+  logic [4:0]  oldest_base_high;
+  logic [4:0]  read_base_high;
+  logic [4:0]  data_base_high;
+  logic [4:0]  link_base_high;
+  logic [21:0] commit_link_data;
+  logic        issue;
+  logic        discard_ready;
+  logic        discard_done;
+  logic        quiet;
+
+  logic        hold_valid;
+  logic [8:0]  hold_slot;
+  logic [21:0] hold_data;
 
   logic        qs_ce;
   logic        qs_we;
@@ -163,23 +208,17 @@ module queue_engine
     entry <= read_entry;
   end
 
-  // slot link data
-  assign link_wdata = {op_base_high, op_slot, op_tpn};
-
   always_ff @(posedge clk) begin
     if (link_data_valid) begin
       next_link <= read_link;
     end
   end
 
-  // enqueue requests, registered, then round robin into a one-entry stage
+  // enqueue requests, registered, then round robin into the stage
   // The port is acknowledged when it is chosen, and its data is taken a cycle
   // later through a one-hot select. A port drops its request the cycle after
-  // the acknowledge, so the registered requests of two cycles are masked. The stage holds the request until the
-  // enqueue commits or the discard starts, so that an enqueue that has only
-  // read can give way to a dequeue and start again. The next request is
-  // chosen in the commit cycle, so that enqueues follow each other every
-  // three cycles.
+  // the acknowledge, so the registered requests of two cycles are masked. A
+  // request can be chosen in every cycle while the stage has room.
   always_comb begin
     eligible = requested & ~enq_ack & ~ack_before;
     ahead = eligible & after_last;
@@ -192,8 +231,10 @@ module queue_engine
     end
   end
 
-  assign choose = (eligible != '0) & (~stage_valid | (state == EQ_DATA)) & ~choosing;
-  assign enq_waiting = stage_valid | choosing | (eligible != '0);
+  assign stage_fill = write_pointer - read_pointer;
+  assign stage_empty = write_pointer == read_pointer;
+  assign choose = (eligible != '0) & ((4'(stage_fill) + 4'(choosing)) < 4'(STAGE_DEPTH));
+  assign enq_waiting = ~stage_empty | choosing | (eligible != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -217,32 +258,120 @@ module queue_engine
   end
 
   always_comb begin
-    chosen_queue = '0;
-    chosen_slot = '0;
-    chosen_tpn = '0;
+    chosen_request = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      chosen_queue = chosen_queue | (enq_queue[p] & {8{chosen[p]}});
-      chosen_slot = chosen_slot | (enq_slot[p] & {9{chosen[p]}});
-      chosen_tpn = chosen_tpn | (enq_tpn[p] & {8{chosen[p]}});
+      chosen_request.queue = chosen_request.queue | (enq_queue[p] & {8{chosen[p]}});
+      chosen_request.slot = chosen_request.slot | (enq_slot[p] & {9{chosen[p]}});
+      chosen_request.tpn = chosen_request.tpn | (enq_tpn[p] & {8{chosen[p]}});
     end
-    chosen_discard = (enq_discard & chosen) != '0;
+    chosen_request.discard = (enq_discard & chosen) != '0;
   end
 
   always_ff @(posedge clk) begin
     if (choosing) begin
-      stage_discard <= chosen_discard;
-      stage_queue <= chosen_queue;
-      stage_slot <= chosen_slot;
-      stage_tpn <= chosen_tpn;
+      stage[write_pointer[1:0]] <= chosen_request;
     end
   end
 
-  // the stage, or the request being taken into it
-  assign offer_valid = stage_valid | choosing;
-  assign offer_discard = choosing ? chosen_discard : stage_discard;
-  assign offer_queue = choosing ? chosen_queue : stage_queue;
-  assign offer_slot = choosing ? chosen_slot : stage_slot;
-  assign offer_tpn = choosing ? chosen_tpn : stage_tpn;
+  assign oldest = stage[read_pointer[1:0]];
+  assign following = stage[issue_pointer[1:0]];
+
+  // pipeline
+  // An enqueue reads its entry and writes it two cycles later, so two
+  // enqueues overlap (read, read, write, write). The second reads before the
+  // first has written, so when both name one queue the second takes the
+  // first's write data in place of the macro's. read_pointer is the oldest
+  // request not yet written and issue_pointer the next to read.
+  assign run = state == RUN;
+  assign dequeue_busy = dequeue != DQ_IDLE;
+  assign dequeue_start = run & ~dequeue_busy & deq_req;
+  assign dequeue_queue_now = (dequeue == DQ_READ) ? deq_addr : dequeue_queue;
+  assign link_full = hold_valid & link_req;
+
+  // A dequeue reads at once and an enqueue that has only read gives way to it
+  // and reads again later. An enqueue whose link write would find no room
+  // gives way in the same manner.
+  assign abandon = (read_now | data_now) & (dequeue_start | (data_now & link_full));
+  assign commit = data_now & ~dequeue_start & ~link_full;
+  assign dequeue_holds = (dequeue == DQ_LINK_DATA) | (dequeue == DQ_WRITE);
+  assign dequeue_write = dequeue_holds & ~data_now;
+
+  assign source = data_forward ? qs_wdata : read_entry;
+  assign oldest_base_high = base_high_of(oldest.slot);
+  assign commit_entry = source.nonempty
+                      ? '{base_high: source.base_high, nonempty: 1'b1, head: source.head,
+                          head_tpn: source.head_tpn, tail: oldest.slot}
+                      : '{base_high: data_base_high, nonempty: 1'b1, head: oldest.slot,
+                          head_tpn: oldest.tpn, tail: oldest.slot};
+  // The link write of an enqueue that gives way goes out all the same. It
+  // names the tail, which no one reads, and the enqueue writes it again.
+  assign commit_link = data_now & ~link_full & source.nonempty;
+  assign link_base_high = absorb ? oldest_base_high : data_base_high;
+  assign commit_link_data = {link_base_high, oldest.slot, oldest.tpn};
+
+  // A dequeue that writes a next head keeps its queue's tail in the tail
+  // register until that write. An enqueue of that queue then writes only the
+  // link at the tail and becomes the tail, and the dequeue writes it with the
+  // head. Such an enqueue waits for the oldest place.
+  assign absorb_open = ((dequeue == DQ_CHECK) & entry.nonempty & (entry.head != entry.tail))
+                     | (((dequeue == DQ_LINK) | (dequeue == DQ_LINK_DATA) | (dequeue == DQ_WRITE))
+                        & ~dequeue_clear);
+  assign absorb_tail = (dequeue == DQ_CHECK) ? entry.tail : tail;
+  assign absorb = run & absorb_open & ~stage_empty & (issue_pointer == read_pointer) & ~oldest.discard
+                & egress_open & ~free_req & ~link_full & (oldest.queue == dequeue_queue);
+  assign link_add = commit_link | absorb;
+  assign link_add_slot = absorb ? absorb_tail : source.tail;
+
+  // a queue that a dequeue holds is not read
+  assign issue = run & ~data_now & (issue_pointer != write_pointer) & ~following.discard
+               & egress_open & ~free_req & ~deq_soon & ~deq_req
+               & ~dequeue_holds
+               & ~(dequeue_busy & (following.queue == dequeue_queue_now));
+
+  // discards and closed-egress requests wait for the oldest place
+  assign discard_ready = run & ~stage_empty & (issue_pointer == read_pointer) & ~free_req
+                       & (oldest.discard | ~egress_open);
+  assign discard_done = run & free_req & free_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      issue_pointer <= '0;
+      read_now <= 1'b0;
+      data_now <= 1'b0;
+      read_forward <= 1'b0;
+      data_forward <= 1'b0;
+    end else begin
+      if (choosing) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (commit | discard_done | absorb) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      if (abandon) begin
+        issue_pointer <= read_pointer;
+      end else if (issue | discard_done | absorb) begin
+        issue_pointer <= issue_pointer + 3'd1;
+      end
+      read_now <= issue;
+      data_now <= read_now & ~abandon;
+      read_forward <= issue & read_now & (oldest.queue == following.queue);
+      data_forward <= read_forward;
+    end
+  end
+
+  // upper base bits of the enqueue being read, ready at its write
+  always_ff @(posedge clk) begin
+    read_base_high <= base_high_of(following.slot);
+    data_base_high <= read_base_high;
+  end
+
+  assign link_reading = link_req & ~link_write;
+  assign dequeue_link_want = (dequeue == DQ_LINK) & ~link_reading;
+
+  assign quiet = stage_empty & ~choosing & ~read_now & ~data_now & ~dequeue_busy & ~deq_req
+               & ~link_req & ~hold_valid & ~free_req;
 
   assign busy_elsewhere = deq_req | (enq_waiting & ~deq_soon) | (sweep_pending & ~line_reset);
 
@@ -251,24 +380,26 @@ module queue_engine
   // again at queue 0. The egress opens only after a whole sweep.
   assign egress_open = init_done & ~line_reset & ~sweep_pending & ~sweeping;
 
-  // operations, one at a time
-  // The queue state pins and the slot link request are set a cycle ahead. A
-  // last write goes out in the cycle after the operation, while the next one
-  // can only read, and done is signalled with it.
+  // operations
+  // The queue state pins and the slot link request are set a cycle ahead.
+  // While the engine runs, a dequeue read comes first, then an enqueue write,
+  // then a dequeue write, then an enqueue read. The sweep and the
+  // initialization run alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= INIT;
+      dequeue <= DQ_IDLE;
       index <= 8'd0;
       index_last <= 1'b0;
       init_done <= 1'b0;
       sweep_pending <= 1'b0;
       sweeping <= 1'b0;
-      stage_valid <= 1'b0;
       deq_ack <= 1'b0;
       deq_done <= 1'b0;
       link_req <= 1'b0;
       link_write <= 1'b0;
       link_data_valid <= 1'b0;
+      hold_valid <= 1'b0;
       free_req <= 1'b0;
       qs_ce <= 1'b0;
       qs_we <= 1'b0;
@@ -285,9 +416,6 @@ module queue_engine
       if (line_reset) begin
         sweep_pending <= 1'b1;
       end
-      if (choosing) begin
-        stage_valid <= 1'b1;
-      end
 
       case (state)
         INIT: begin
@@ -299,118 +427,120 @@ module queue_engine
           index_last <= index == 8'hFE;
           if (index_last) begin
             init_done <= 1'b1;
-            state <= IDLE;
+            state <= RUN;
           end
         end
 
-        IDLE: begin
-          qs_addr <= (offer_valid & ~deq_soon) ? offer_queue : index;
-          op_slot <= offer_slot;
-          op_tpn <= offer_tpn;
-          free_slot <= offer_slot;
-          if (deq_req) begin
-            qs_ce <= 1'b1;
-            read_deq_addr <= 1'b1;
-            state <= DQ_READ;
-          end else if (offer_valid & ~deq_soon) begin
-            if (offer_discard | ~egress_open) begin
-              stage_valid <= 1'b0;
-              free_req <= 1'b1;
-              state <= DISCARD;
-            end else begin
-              qs_ce <= 1'b1;
-              state <= EQ_READ;
-            end
-          end else if (sweep_pending & ~line_reset) begin
-            sweep_pending <= 1'b0;
-            sweeping <= 1'b1;
-            index <= 8'd0;
-            index_last <= 1'b0;
-          end else if (sweeping) begin
-            qs_ce <= 1'b1;
-            state <= SW_READ;
-          end
-        end
-
-        // dequeue
-        // The answer is loaded straight from the read data.
-        DQ_READ: begin
-          qs_addr <= deq_addr;
-          state <= DQ_DATA;
-        end
-        DQ_DATA: begin
-          deq_ack <= 1'b1;
-          deq_empty <= ~read_entry.nonempty;
-          deq_slot <= read_entry.head;
-          deq_base <= {read_entry.base_high, 6'(read_entry.head[4:0] * 6'd6)};
-          deq_tpn <= read_entry.head_tpn;
-          state <= DQ_CHECK;
-        end
-        DQ_CHECK: begin
-          tail <= entry.tail;
-          if (!entry.nonempty) begin
-            deq_done <= 1'b1;
-            state <= IDLE;
-          end else if (entry.head == entry.tail) begin
-            qs_ce <= 1'b1;
-            qs_we <= 1'b1;
-            qs_wdata <= '0;
-            deq_done <= 1'b1;
-            state <= IDLE;
+        RUN: begin
+          // queue state pins
+          // The address and data select on flops alone, and only the enables
+          // wait for the late decisions.
+          qs_ce <= dequeue_start | commit | dequeue_write | issue;
+          qs_we <= commit | dequeue_write;
+          read_deq_addr <= dequeue_start;
+          write_link <= dequeue_write & ~dequeue_clear;
+          qs_wdata <= data_now ? commit_entry : '0;
+          if (data_now) begin
+            qs_addr <= oldest.queue;
+          end else if (dequeue_holds) begin
+            qs_addr <= dequeue_queue;
+          end else if (~stage_empty) begin
+            qs_addr <= following.queue;
           end else begin
-            link_req <= 1'b1;
-            link_write <= 1'b0;
-            link_slot <= entry.head;
-            state <= DQ_LINK;
+            qs_addr <= index;
           end
-        end
-        DQ_LINK: begin
-          if (link_gnt) begin
-            link_req <= 1'b0;
-            state <= DQ_LINK_DATA;
+          if (dequeue_write) begin
+            deq_done <= 1'b1;
           end
-        end
-        DQ_LINK_DATA: begin
-          qs_ce <= 1'b1;
-          qs_we <= 1'b1;
-          write_link <= 1'b1;
-          deq_done <= 1'b1;
-          state <= IDLE;
-        end
+          if (~dequeue_start & ~data_now & ~dequeue_write & ~issue & quiet) begin
+            if (sweep_pending & ~line_reset) begin
+              sweep_pending <= 1'b0;
+              sweeping <= 1'b1;
+              index <= 8'd0;
+              index_last <= 1'b0;
+            end else if (sweeping) begin
+              qs_ce <= 1'b1;
+              state <= SW_READ;
+            end
+          end
 
-        // enqueue
-        // An enqueue that has only read gives way to a dequeue about to
-        // arrive, and starts again from the stage.
-        EQ_READ: begin
-          op_base_high <= base_high_of(op_slot);
-          state <= deq_soon ? IDLE : EQ_DATA;
-        end
-        EQ_DATA: begin
-          stage_valid <= 1'b0;
-          qs_ce <= 1'b1;
-          qs_we <= 1'b1;
-          qs_wdata <= read_entry.nonempty
-                    ? '{base_high: read_entry.base_high, nonempty: 1'b1, head: read_entry.head,
-                        head_tpn: read_entry.head_tpn, tail: op_slot}
-                    : '{base_high: op_base_high, nonempty: 1'b1, head: op_slot, head_tpn: op_tpn,
-                        tail: op_slot};
-          link_req <= read_entry.nonempty;
-          link_write <= 1'b1;
-          link_slot <= read_entry.tail;
-          state <= read_entry.nonempty ? EQ_LINK : IDLE;
-        end
-        EQ_LINK: begin
-          if (link_gnt) begin
-            link_req <= 1'b0;
-            link_write <= 1'b0;
-            state <= IDLE;
+          // dequeue
+          // The answer is loaded straight from the read data.
+          case (dequeue)
+            DQ_IDLE: begin
+              if (dequeue_start) begin
+                dequeue <= DQ_READ;
+              end
+            end
+            DQ_READ: begin
+              dequeue_queue <= deq_addr;
+              dequeue <= DQ_DATA;
+            end
+            DQ_DATA: begin
+              deq_ack <= 1'b1;
+              deq_empty <= ~read_entry.nonempty;
+              deq_slot <= read_entry.head;
+              deq_base <= {read_entry.base_high, 6'(read_entry.head[4:0] * 6'd6)};
+              deq_tpn <= read_entry.head_tpn;
+              dequeue <= DQ_CHECK;
+            end
+            DQ_CHECK: begin
+              tail <= entry.tail;
+              dequeue_head <= entry.head;
+              dequeue_clear <= entry.head == entry.tail;
+              if (!entry.nonempty) begin
+                deq_done <= 1'b1;
+                dequeue <= DQ_IDLE;
+              end else if (entry.head == entry.tail) begin
+                dequeue <= DQ_WRITE;
+              end else begin
+                dequeue <= DQ_LINK;
+              end
+            end
+            DQ_LINK: begin
+              if (link_reading & link_gnt) begin
+                dequeue <= DQ_LINK_DATA;
+              end
+            end
+            DQ_LINK_DATA, DQ_WRITE: begin
+              dequeue <= dequeue_write ? DQ_IDLE : DQ_WRITE;
+            end
+            default: begin
+              dequeue <= DQ_IDLE;
+            end
+          endcase
+          if (absorb) begin
+            tail <= oldest.slot;
           end
-        end
 
-        DISCARD: begin
-          if (free_ack) begin
+          // slot links
+          // A new request is loaded only while none is out, so that the grant
+          // drives no more than link_req. A write that finds the request
+          // taken waits in the hold register. Writes go out in order, and the
+          // dequeue's link read only after every write ahead of it, since one
+          // of them may be the link it reads.
+          if (link_req) begin
+            if (link_gnt) begin
+              link_req <= 1'b0;
+            end
+          end else begin
+            link_req <= hold_valid | dequeue_link_want | link_add;
+            link_write <= hold_valid | ~dequeue_link_want;
+            link_slot <= hold_valid ? hold_slot : dequeue_link_want ? dequeue_head : link_add_slot;
+            link_wdata <= hold_valid ? hold_data : commit_link_data;
+          end
+          if (link_add) begin
+            hold_slot <= link_add_slot;
+            hold_data <= commit_link_data;
+          end
+          hold_valid <= (link_add & (link_req | hold_valid | dequeue_link_want)) | (hold_valid & link_req);
+
+          // discard
+          if (discard_ready) begin
+            free_req <= 1'b1;
+            free_slot <= oldest.slot;
+          end else if (discard_done) begin
             free_req <= 1'b0;
-            state <= IDLE;
           end
         end
 
@@ -447,9 +577,9 @@ module queue_engine
             index_last <= index == 8'hFE;
             if (index_last) begin
               sweeping <= 1'b0;
-              state <= IDLE;
+              state <= RUN;
             end else if (busy_elsewhere) begin
-              state <= IDLE;
+              state <= RUN;
             end else begin
               qs_ce <= 1'b1;
               qs_addr <= qs_addr + 8'd1;
@@ -492,11 +622,11 @@ module queue_engine
           if (index_last) begin
             sweeping <= 1'b0;
           end
-          state <= IDLE;
+          state <= RUN;
         end
 
         default: begin
-          state <= IDLE;
+          state <= RUN;
         end
       endcase
     end
@@ -507,9 +637,13 @@ module queue_engine
   answer_base: assert property (@(posedge clk) disable iff (!rst_n)
     deq_ack && !deq_empty |-> deq_base == 11'(deq_slot) * 11'd6);
   enqueue_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    state == EQ_DATA |-> op_slot < 9'(NUM_SLOTS));
+    commit |-> oldest.slot < 9'(NUM_SLOTS));
   stage_kept: assert property (@(posedge clk) disable iff (!rst_n)
-    choosing |-> !stage_valid);
+    choosing |-> stage_fill < 3'(STAGE_DEPTH));
+  link_room: assert property (@(posedge clk) disable iff (!rst_n)
+    link_add && link_req |-> !hold_valid);
+  absorb_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    absorb |-> oldest.slot < 9'(NUM_SLOTS) && (dequeue == DQ_CHECK || absorb_tail != dequeue_head));
   link_held: assert property (@(posedge clk) disable iff (!rst_n)
     link_req && !link_gnt |=> link_req && $stable(link_slot) && $stable(link_write));
   grant_when_asked: assert property (@(posedge clk) disable iff (!rst_n)

@@ -389,3 +389,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 26,127
      - top-signoff-fourth
+   * - queue engine with overlapped enqueues (enqueue rate), on the Release 1.0 RTL otherwise
+     - top
+     - synthesis; eleven bench runs pass
+     - +0.5 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16,190
+     - enqueue-rate

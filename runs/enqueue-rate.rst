@@ -44,13 +44,12 @@ egress 2 is 511. After each burst the run reads QUEUED, RX_FULL_DROPS, ABORTS
 and LIMIT_DROPS and sweeps egress 2 with a line reset. On the engine of
 Release 1.0::
 
-   test=enqueue_rate    FAIL    7.5 s FIGURE enqueue_rate_sent 162 FIGURE enqueue_rate_held 122 FIGURE enqueue_rate_full_drops 31 FIGURE enqueue_rate_aborts 10 ...
-   FIGURE enqueue_rate_sent 186 FIGURE enqueue_rate_held 106 FIGURE enqueue_rate_full_drops 49 FIGURE enqueue_rate_aborts 33 FIGURE enqueue_rate_limit_drops 0
-       first: BENCH FAIL COUNT [DR-3] at 4446.700 ns: RX_FULL_DROPS of port 0 reads 5, the bench counts 0 to 0
+   BENCH FAIL DR-3 [DR-3] at 4386.700 ns: 7 senders into 1 queues of egress 2: 122 of 162 frames held, 31 dropped at word 0, 10 cut, 0 refused
+   FIGURE enqueue_rate_sent 186 FIGURE enqueue_rate_held 105 FIGURE enqueue_rate_full_drops 49 FIGURE enqueue_rate_aborts 33 FIGURE enqueue_rate_limit_drops 0
 
 After the mend::
 
-   test=enqueue_rate    pass    6.9 s FIGURE enqueue_rate_sent 162 FIGURE enqueue_rate_held 162 FIGURE enqueue_rate_full_drops 0 ...
+   test=enqueue_rate    pass    6.0 s FIGURE enqueue_rate_sent 162 FIGURE enqueue_rate_held 162 FIGURE enqueue_rate_full_drops 0 ...
    FIGURE enqueue_rate_sent 186 FIGURE enqueue_rate_held 186 FIGURE enqueue_rate_full_drops 0 FIGURE enqueue_rate_aborts 0 FIGURE enqueue_rate_limit_drops 0
 
 The options ``+senders``, ``+spread=1`` (one queue per sender),
@@ -153,8 +152,10 @@ No case refused a frame for its slot limit, and the frames for egress 6 left
 in every passing case. All eleven runs of the sign-off list pass on the
 mended RTL (``signoff run -j 2 signoff/osux_top.toml --only
 lock,design,bench``: design 14 of 14, bench 32 of 32). Sign-off timed the
-runs at 40.1 s together, with other jobs on the machine; run one after the
-other on its bench they took 34.3 s, of which ``enqueue_rate`` took 3.0 s.
+runs at 40.1 s and 43.7 s together in two such runs, with other jobs loading
+the machine (load average 5.7 and 6.9 on 15 cores). Run one after the other
+on its bench they took 34.3 s at the lower load, of which ``enqueue_rate``
+took 3.0 s, and 45.4 s at the higher, of which it took 2.8 s.
 
 Budget
 ------
@@ -236,5 +237,6 @@ Open
   checked by the bench alone.
 - Timing is checked only by the synthesis estimate. No layout, gate-level
   simulation, coverage, mutants or equivalence run was made.
-- The sign-off list now has eleven of its twelve runs, and its time
-  together was 40.1 s in the sign-off build on a loaded machine.
+- The sign-off list now has eleven of its twelve runs. Its time together in
+  the sign-off build was over 40 s on the loaded machine and was not
+  measured on a quiet one.

@@ -1699,6 +1699,9 @@ module osux_tb;
   localparam int RATE_OTHER = 6;
   localparam int RATE_MIXED = 3;
 
+  // drop counters after the last burst
+  int rate_totals[3];
+
   task automatic enqueue_burst(int senders, int spread, int dequeue, int frames);
     int queues[$];
     int expected;
@@ -1706,7 +1709,6 @@ module osux_tb;
     int started;
     int sent_before;
     int counts[3];
-    int counts_before[3];
     logic [31:0] value;
 
     for (int port = 0; port < PORTS; port++)
@@ -1718,15 +1720,6 @@ module osux_tb;
     if (senders == 8 || dequeue)
       enable_port(RATE_EGRESS, 0);
 
-    counts_before = '{0, 0, 0};
-    for (int port = 0; port < PORTS; port++) begin
-      read_reg(port_addr(port, RX_FULL_DROPS), value);
-      counts_before[0] += int'(value);
-      read_reg(port_addr(port, ABORTS), value);
-      counts_before[1] += int'(value);
-      read_reg(port_addr(port, LIMIT_DROPS), value);
-      counts_before[2] += int'(value);
-    end
     read_reg(port_addr(RATE_EGRESS, TX_FRAMES), value);
     sent_before = int'(value);
 
@@ -1768,8 +1761,10 @@ module osux_tb;
       read_reg(port_addr(port, LIMIT_DROPS), value);
       counts[2] += int'(value);
     end
-    for (int kind = 0; kind < 3; kind++)
-      counts[kind] -= counts_before[kind];
+    for (int kind = 0; kind < 3; kind++) begin
+      counts[kind] -= rate_totals[kind];
+      rate_totals[kind] += counts[kind];
+    end
     $display("FIGURE enqueue_rate_sent %0d", expected);
     $display("FIGURE enqueue_rate_held %0d", reached);
     $display("FIGURE enqueue_rate_full_drops %0d", counts[0]);
@@ -1803,6 +1798,7 @@ module osux_tb;
     if (!$value$plusargs("frames=%d", frames))
       frames = 24;
     model.findings = "DR-3";
+    rate_totals = '{0, 0, 0};
     power_on(60.0, 60.0, 60.0);
     check_identity();
 

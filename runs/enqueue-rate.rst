@@ -149,7 +149,10 @@ the rise of TX_FRAMES of egress 2 with them.
      - 270 (40, 0)
 
 No case refused a frame for its slot limit, and the frames for egress 6 left
-in every passing case. All eleven runs of the sign-off list pass on the
+in every case. The two failing cases fail on the drop counters alone, with no
+data, order or assertion failure. The runs align, mixed, oversub, queue,
+throttle, workload, reset_alone and reset_min also pass with seeds 3, 4 and 5
+on the mended RTL. All eleven runs of the sign-off list pass on the
 mended RTL (``signoff run -j 2 signoff/osux_top.toml --only
 lock,design,bench``: design 14 of 14, bench 32 of 32). Sign-off timed the
 runs at 40.1 s and 43.7 s together in two such runs, with other jobs loading

@@ -119,7 +119,7 @@ module queue_engine
   request_t    stage [STAGE_DEPTH];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
-  logic [2:0]  issue_pointer;
+  logic [2:0]  next_pointer;
   logic [2:0]  stage_fill;
   request_t    oldest;
   request_t    following;
@@ -156,7 +156,7 @@ module queue_engine
   logic [4:0]  data_base_high;
   logic [4:0]  link_base_high;
   logic [21:0] commit_link_data;
-  logic        issue;
+  logic        read_start;
   logic        discard_ready;
   logic        discard_done;
   logic        quiet;
@@ -274,14 +274,14 @@ module queue_engine
   end
 
   assign oldest = stage[read_pointer[1:0]];
-  assign following = stage[issue_pointer[1:0]];
+  assign following = stage[next_pointer[1:0]];
 
   // pipeline
   // An enqueue reads its entry and writes it two cycles later, so two
   // enqueues overlap (read, read, write, write). The second reads before the
   // first has written, so when both name one queue the second takes the
   // first's write data in place of the macro's. read_pointer is the oldest
-  // request not yet written and issue_pointer the next to read.
+  // request not yet written and next_pointer the next to read.
   assign run = state == RUN;
   assign dequeue_busy = dequeue != DQ_IDLE;
   assign dequeue_start = run & ~dequeue_busy & deq_req;
@@ -317,19 +317,19 @@ module queue_engine
                      | (((dequeue == DQ_LINK) | (dequeue == DQ_LINK_DATA) | (dequeue == DQ_WRITE))
                         & ~dequeue_clear);
   assign absorb_tail = (dequeue == DQ_CHECK) ? entry.tail : tail;
-  assign absorb = run & absorb_open & ~stage_empty & (issue_pointer == read_pointer) & ~oldest.discard
+  assign absorb = run & absorb_open & ~stage_empty & (next_pointer == read_pointer) & ~oldest.discard
                 & egress_open & ~free_req & ~link_full & (oldest.queue == dequeue_queue);
   assign link_add = commit_link | absorb;
   assign link_add_slot = absorb ? absorb_tail : source.tail;
 
   // a queue that a dequeue holds is not read
-  assign issue = run & ~data_now & (issue_pointer != write_pointer) & ~following.discard
+  assign read_start = run & ~data_now & (next_pointer != write_pointer) & ~following.discard
                & egress_open & ~free_req & ~deq_soon & ~deq_req
                & ~dequeue_holds
                & ~(dequeue_busy & (following.queue == dequeue_queue_now));
 
   // discards and closed-egress requests wait for the oldest place
-  assign discard_ready = run & ~stage_empty & (issue_pointer == read_pointer) & ~free_req
+  assign discard_ready = run & ~stage_empty & (next_pointer == read_pointer) & ~free_req
                        & (oldest.discard | ~egress_open);
   assign discard_done = run & free_req & free_ack;
 
@@ -337,7 +337,7 @@ module queue_engine
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      issue_pointer <= '0;
+      next_pointer <= '0;
       read_now <= 1'b0;
       data_now <= 1'b0;
       read_forward <= 1'b0;
@@ -350,13 +350,13 @@ module queue_engine
         read_pointer <= read_pointer + 3'd1;
       end
       if (abandon) begin
-        issue_pointer <= read_pointer;
-      end else if (issue | discard_done | absorb) begin
-        issue_pointer <= issue_pointer + 3'd1;
+        next_pointer <= read_pointer;
+      end else if (read_start | discard_done | absorb) begin
+        next_pointer <= next_pointer + 3'd1;
       end
-      read_now <= issue;
+      read_now <= read_start;
       data_now <= read_now & ~abandon;
-      read_forward <= issue & read_now & (oldest.queue == following.queue);
+      read_forward <= read_start & read_now & (oldest.queue == following.queue);
       data_forward <= read_forward;
     end
   end
@@ -435,7 +435,7 @@ module queue_engine
           // queue state pins
           // The address and data select on flops alone, and only the enables
           // wait for the late decisions.
-          qs_ce <= dequeue_start | commit | dequeue_write | issue;
+          qs_ce <= dequeue_start | commit | dequeue_write | read_start;
           qs_we <= commit | dequeue_write;
           read_deq_addr <= dequeue_start;
           write_link <= dequeue_write & ~dequeue_clear;
@@ -452,7 +452,7 @@ module queue_engine
           if (dequeue_write) begin
             deq_done <= 1'b1;
           end
-          if (~dequeue_start & ~data_now & ~dequeue_write & ~issue & quiet) begin
+          if (~dequeue_start & ~data_now & ~dequeue_write & ~read_start & quiet) begin
             if (sweep_pending & ~line_reset) begin
               sweep_pending <= 1'b0;
               sweeping <= 1'b1;

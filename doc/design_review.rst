@@ -92,8 +92,8 @@ run that covers the finding.
        its slot. Two enqueues within three cycles overwrite one link.
      - serious
      - Each queue engine overlaps at most two enqueues, and the second takes
-       the first's write data when both name one queue. A dequeue reads only
-       after every enqueue in flight has written or given way, an enqueue
+       the first's write data when both name one queue. An enqueue that
+       writes after a dequeue's read of its queue gives way, an enqueue
        that gives way has written no queue entry, an enqueue of the queue
        that a dequeue holds is added at the dequeue's own tail, and the
        scheduler frees a slot only after the engine has finished its dequeue.

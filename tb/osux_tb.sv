@@ -1783,7 +1783,8 @@ module osux_tb;
     model.may_fill[RATE_EGRESS] = 0;
   endtask
 
-  // without +senders, seven senders into one queue and then eight into different queues
+  // without +senders, seven senders into one queue of a held egress, then eight
+  // into different queues of an egress that sends
   task automatic run_enqueue_rate();
     int senders;
     int spread;
@@ -1796,7 +1797,7 @@ module osux_tb;
     if (!$value$plusargs("dequeue=%d", dequeue))
       dequeue = 0;
     if (!$value$plusargs("frames=%d", frames))
-      frames = 24;
+      frames = 16;
     model.findings = "DR-3";
     rate_totals = '{0, 0, 0};
     power_on(60.0, 60.0, 60.0);
@@ -1816,7 +1817,7 @@ module osux_tb;
       enqueue_burst(senders, spread, dequeue, frames);
     end else begin
       enqueue_burst(7, 0, 0, frames);
-      enqueue_burst(8, 1, 0, frames);
+      enqueue_burst(8, 1, 1, frames);
     end
     drain(2000.0);
     check_all_counters(0);

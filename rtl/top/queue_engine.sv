@@ -143,6 +143,11 @@ module queue_engine
   logic        dequeue_link_want;
   logic        abandon;
   logic        commit;
+  logic        defer;
+  logic        deferred;
+  logic        deferred_commit;
+  logic        behind_dequeue;
+  logic        answering;
   logic        commit_link;
   logic        absorb;
   logic        absorb_open;
@@ -288,11 +293,17 @@ module queue_engine
   assign dequeue_queue_now = (dequeue == DQ_READ) ? deq_addr : dequeue_queue;
   assign link_full = hold_valid & link_req;
 
-  // A dequeue reads at once and an enqueue that has only read gives way to it
-  // and reads again later. An enqueue whose link write would find no room
-  // gives way in the same manner.
-  assign abandon = (read_now | data_now) & (dequeue_start | (data_now & link_full));
-  assign commit = data_now & ~dequeue_start & ~link_full;
+  // A dequeue reads at once. An enqueue whose write it displaces keeps its
+  // address and data on the pins and writes in the next cycle, and an enqueue
+  // that read just before it writes as usual. Either gives way and reads again
+  // if it names the dequeue's queue, which the dequeue has read without it. An
+  // enqueue whose link write would find no room also gives way.
+  assign answering = (dequeue == DQ_READ) | (dequeue == DQ_DATA) | (dequeue == DQ_CHECK);
+  assign behind_dequeue = (dequeue == DQ_READ) & (oldest.queue == deq_addr);
+  assign defer = data_now & dequeue_start & ~link_full;
+  assign deferred_commit = deferred & (qs_addr != deq_addr);
+  assign abandon = (data_now & (link_full | behind_dequeue)) | (deferred & ~deferred_commit);
+  assign commit = data_now & ~dequeue_start & ~link_full & ~behind_dequeue;
   assign dequeue_holds = (dequeue == DQ_LINK_DATA) | (dequeue == DQ_WRITE);
   assign dequeue_write = dequeue_holds & ~data_now;
 
@@ -323,8 +334,11 @@ module queue_engine
   assign link_add_slot = absorb ? absorb_tail : source.tail;
 
   // a queue that a dequeue holds is not read
-  assign read_start = run & ~data_now & (next_pointer != write_pointer) & ~following.discard
-               & egress_open & ~free_req & ~deq_soon & ~deq_req
+  // Only one enqueue may be in flight when a dequeue starts, so the cycle of
+  // deq_soon starts none behind one that has just read. The request of the
+  // dequeue being answered holds back no read.
+  assign read_start = run & ~data_now & ~deferred & (next_pointer != write_pointer) & ~following.discard
+               & egress_open & ~free_req & ~(deq_soon & read_now) & (~deq_req | answering)
                & ~dequeue_holds
                & ~(dequeue_busy & (following.queue == dequeue_queue_now));
 
@@ -340,13 +354,14 @@ module queue_engine
       next_pointer <= '0;
       read_now <= 1'b0;
       data_now <= 1'b0;
+      deferred <= 1'b0;
       read_forward <= 1'b0;
       data_forward <= 1'b0;
     end else begin
       if (choosing) begin
         write_pointer <= write_pointer + 3'd1;
       end
-      if (commit | discard_done | absorb) begin
+      if (commit | deferred_commit | discard_done | absorb) begin
         read_pointer <= read_pointer + 3'd1;
       end
       if (abandon) begin
@@ -356,6 +371,7 @@ module queue_engine
       end
       read_now <= read_start;
       data_now <= read_now & ~abandon;
+      deferred <= defer;
       read_forward <= read_start & read_now & (oldest.queue == following.queue);
       data_forward <= read_forward;
     end
@@ -370,7 +386,7 @@ module queue_engine
   assign link_reading = link_req & ~link_write;
   assign dequeue_link_want = (dequeue == DQ_LINK) & ~link_reading;
 
-  assign quiet = stage_empty & ~choosing & ~read_now & ~data_now & ~dequeue_busy & ~deq_req
+  assign quiet = stage_empty & ~choosing & ~read_now & ~data_now & ~deferred & ~dequeue_busy & ~deq_req
                & ~link_req & ~hold_valid & ~free_req;
 
   assign busy_elsewhere = deq_req | (enq_waiting & ~deq_soon) | (sweep_pending & ~line_reset);
@@ -435,13 +451,15 @@ module queue_engine
           // queue state pins
           // The address and data select on flops alone, and only the enables
           // wait for the late decisions.
-          qs_ce <= dequeue_start | commit | dequeue_write | read_start;
-          qs_we <= commit | dequeue_write;
+          qs_ce <= dequeue_start | commit | deferred_commit | dequeue_write | read_start;
+          qs_we <= commit | deferred_commit | dequeue_write;
           read_deq_addr <= dequeue_start;
           write_link <= dequeue_write & ~dequeue_clear;
-          qs_wdata <= data_now ? commit_entry : '0;
+          qs_wdata <= (data_now ? commit_entry : '0) | (deferred ? qs_wdata : '0);
           if (data_now) begin
             qs_addr <= oldest.queue;
+          end else if (deferred) begin
+            qs_addr <= qs_addr;
           end else if (dequeue_holds) begin
             qs_addr <= dequeue_queue;
           end else if (~stage_empty) begin
@@ -637,7 +655,11 @@ module queue_engine
   answer_base: assert property (@(posedge clk) disable iff (!rst_n)
     deq_ack && !deq_empty |-> deq_base == 11'(deq_slot) * 11'd6);
   enqueue_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    commit |-> oldest.slot < 9'(NUM_SLOTS));
+    commit || deferred_commit |-> oldest.slot < 9'(NUM_SLOTS));
+  one_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+    dequeue_start |-> !(read_now && data_now) && !deferred);
+  deferred_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    deferred |-> !data_now && !read_now && dequeue == DQ_READ && qs_addr == oldest.queue);
   stage_kept: assert property (@(posedge clk) disable iff (!rst_n)
     choosing |-> stage_fill < 3'(STAGE_DEPTH));
   link_room: assert property (@(posedge clk) disable iff (!rst_n)

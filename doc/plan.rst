@@ -632,18 +632,20 @@ enqueue may read in the cycle between, so queue_state takes an enqueue every
 two cycles (read, read, write, write). When both enqueues name one queue, the
 second takes the first's write data in place of the macro's read data. In each
 cycle queue_state goes, in this order, to a dequeue's read, an enqueue's
-write, a dequeue's write and an enqueue's read. At most one enqueue is in
-flight when a dequeue reads. If the dequeue's read displaces its write, its
-address and data stay on the pins and it writes in the next cycle. Either way
-its write comes after the dequeue's read, so if it names the dequeue's queue
-it gives way, and it and every later request are read again in order. Enqueue
-reads go on while the dequeue is answered. From its read to its write a
-dequeue holds its queue, and enqueues of other queues go on meanwhile. An
-enqueue of the held queue waits until the dequeue has registered the entry. If
-the dequeue then writes a next head, the enqueue writes only the link at the
-dequeue's tail and becomes that tail, and the dequeue writes it with the head;
-otherwise it waits for the dequeue's write. A dequeue signals done with its
-write, or with its answer when the queue is empty.
+write, a dequeue's write and an enqueue's read. A dequeue reads at once,
+whatever enqueues are in flight. If its read displaces an enqueue's write,
+that enqueue's address and data stay on the pins and it writes in the next
+cycle, and the enqueue read after it writes a cycle later from the registered
+read data. An enqueue that read before the dequeue and writes after it gives
+way if it names the dequeue's queue, and it and every later request are read
+again in order. Enqueue reads go on while the dequeue is answered. From its
+read to its write a dequeue holds its queue, and enqueues of other queues go
+on meanwhile. An enqueue of the held queue waits until the dequeue has
+registered the entry. If the dequeue then writes a next head, the enqueue
+writes only the link at the dequeue's tail and becomes that tail, and the
+dequeue writes it with the head; otherwise it waits for the dequeue's write. A
+dequeue signals done with its write, or with its answer when the queue is
+empty.
 
 A slot_link access waits for its macro's arbiter, which grants one of the
 eight engines each cycle, round robin; read data returns in the cycle after
@@ -660,11 +662,10 @@ a queue, no other forwarding is needed. The ordering rules were model-checked
 before the RTL was written (see Model checking).
 
 Operation cost in queue_state cycles: an enqueue 2, a dequeue 2 and an
-enqueue of the queue that a dequeue holds none. A dequeue can cost one cycle
-more, the cycle of deq_soon when an enqueue has just read. A 100G frame takes
-18.55 cycles, so eight 100G ingress ports that send to one egress port use 16
-of them, and 18 to 19 while that port also sends at 100G from queues that
-differ from frame to frame.
+enqueue of the queue that a dequeue holds none. A 100G frame takes 18.55
+cycles, so eight 100G ingress ports that send to one egress port use 16 of
+them, and 18 while that port also sends at 100G from queues that differ from
+frame to frame.
 
 Calendar scheduler
 ~~~~~~~~~~~~~~~~~~
@@ -723,11 +724,10 @@ seeds of eight. An assertion in ``cal_sched`` checks the bound for every
 position whose engine and read requests met no wait, and was seen to fail
 with the pins four cycles late.
 
-``cal_sched`` raises ``deq_soon`` a cycle before a dequeue, which stops an
-engine from starting a second enqueue read that would delay it, and an
-enqueue whose write the dequeue's read displaces writes a cycle later.
-Without these, dequeues waited behind enqueues and 100G egress ports sent
-idle OSUs.
+The engine reads a dequeue's entry in the cycle after its request whatever
+enqueues are in flight, and those enqueues write later (see Queue engines).
+Without this, dequeues waited behind enqueues and 100G egress ports sent idle
+OSUs.
 
 Model checking
 --------------

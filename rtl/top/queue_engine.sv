@@ -146,6 +146,9 @@ module queue_engine
   logic        defer;
   logic        deferred;
   logic        deferred_commit;
+  logic        late;
+  logic        late_next;
+  logic        data_ready;
   logic        behind_dequeue;
   logic        answering;
   logic        commit_link;
@@ -294,20 +297,24 @@ module queue_engine
   assign link_full = hold_valid & link_req;
 
   // A dequeue reads at once. An enqueue whose write it displaces keeps its
-  // address and data on the pins and writes in the next cycle, and an enqueue
-  // that read just before it writes as usual. Either gives way and reads again
-  // if it names the dequeue's queue, which the dequeue has read without it. An
+  // address and data on the pins and writes in the next cycle, and the
+  // enqueue read after it then writes a cycle late from the registered read
+  // data. An enqueue that read before the dequeue gives way and reads again if
+  // it names the dequeue's queue, which the dequeue has read without it. An
   // enqueue whose link write would find no room also gives way.
   assign answering = (dequeue == DQ_READ) | (dequeue == DQ_DATA) | (dequeue == DQ_CHECK);
-  assign behind_dequeue = (dequeue == DQ_READ) & (oldest.queue == deq_addr);
+  assign data_ready = (data_now & ~deferred) | late;
+  assign behind_dequeue = ((dequeue == DQ_READ) & (oldest.queue == deq_addr))
+                        | (late & (oldest.queue == dequeue_queue));
   assign defer = data_now & dequeue_start & ~link_full;
   assign deferred_commit = deferred & (qs_addr != deq_addr);
-  assign abandon = (data_now & (link_full | behind_dequeue)) | (deferred & ~deferred_commit);
-  assign commit = data_now & ~dequeue_start & ~link_full & ~behind_dequeue;
+  assign late_next = deferred_commit & data_now;
+  assign abandon = (data_ready & (link_full | behind_dequeue)) | (deferred & ~deferred_commit);
+  assign commit = data_ready & ~dequeue_start & ~link_full & ~behind_dequeue;
   assign dequeue_holds = (dequeue == DQ_LINK_DATA) | (dequeue == DQ_WRITE);
   assign dequeue_write = dequeue_holds & ~data_now;
 
-  assign source = data_forward ? qs_wdata : read_entry;
+  assign source = data_forward ? qs_wdata : late ? entry : read_entry;
   assign oldest_base_high = base_high_of(oldest.slot);
   assign commit_entry = source.nonempty
                       ? '{base_high: source.base_high, nonempty: 1'b1, head: source.head,
@@ -316,7 +323,7 @@ module queue_engine
                           head_tpn: oldest.tpn, tail: oldest.slot};
   // The link write of an enqueue that gives way goes out all the same. It
   // names the tail, which no one reads, and the enqueue writes it again.
-  assign commit_link = data_now & ~link_full & source.nonempty;
+  assign commit_link = data_ready & ~link_full & source.nonempty;
   assign link_base_high = absorb ? oldest_base_high : data_base_high;
   assign commit_link_data = {link_base_high, oldest.slot, oldest.tpn};
 
@@ -334,11 +341,9 @@ module queue_engine
   assign link_add_slot = absorb ? absorb_tail : source.tail;
 
   // a queue that a dequeue holds is not read
-  // Only one enqueue may be in flight when a dequeue starts, so the cycle of
-  // deq_soon starts none behind one that has just read. The request of the
-  // dequeue being answered holds back no read.
-  assign read_start = run & ~data_now & ~deferred & (next_pointer != write_pointer) & ~following.discard
-               & egress_open & ~free_req & ~(deq_soon & read_now) & (~deq_req | answering)
+  // The request of the dequeue being answered holds back no read.
+  assign read_start = run & ~data_now & ~deferred & ~late & (next_pointer != write_pointer)
+               & ~following.discard & egress_open & ~free_req & (~deq_req | answering)
                & ~dequeue_holds
                & ~(dequeue_busy & (following.queue == dequeue_queue_now));
 
@@ -355,6 +360,7 @@ module queue_engine
       read_now <= 1'b0;
       data_now <= 1'b0;
       deferred <= 1'b0;
+      late <= 1'b0;
       read_forward <= 1'b0;
       data_forward <= 1'b0;
     end else begin
@@ -372,21 +378,22 @@ module queue_engine
       read_now <= read_start;
       data_now <= read_now & ~abandon;
       deferred <= defer;
+      late <= late_next;
       read_forward <= read_start & read_now & (oldest.queue == following.queue);
-      data_forward <= read_forward;
+      data_forward <= late_next ? data_forward : read_forward;
     end
   end
 
   // upper base bits of the enqueue being read, ready at its write
   always_ff @(posedge clk) begin
     read_base_high <= base_high_of(following.slot);
-    data_base_high <= read_base_high;
+    data_base_high <= late_next ? data_base_high : read_base_high;
   end
 
   assign link_reading = link_req & ~link_write;
   assign dequeue_link_want = (dequeue == DQ_LINK) & ~link_reading;
 
-  assign quiet = stage_empty & ~choosing & ~read_now & ~data_now & ~deferred & ~dequeue_busy & ~deq_req
+  assign quiet = stage_empty & ~choosing & ~read_now & ~data_now & ~deferred & ~late & ~dequeue_busy & ~deq_req
                & ~link_req & ~hold_valid & ~free_req;
 
   assign busy_elsewhere = deq_req | (enq_waiting & ~deq_soon) | (sweep_pending & ~line_reset);
@@ -455,8 +462,8 @@ module queue_engine
           qs_we <= commit | deferred_commit | dequeue_write;
           read_deq_addr <= dequeue_start;
           write_link <= dequeue_write & ~dequeue_clear;
-          qs_wdata <= (data_now ? commit_entry : '0) | (deferred ? qs_wdata : '0);
-          if (data_now) begin
+          qs_wdata <= (data_ready ? commit_entry : '0) | (deferred ? qs_wdata : '0);
+          if (data_ready) begin
             qs_addr <= oldest.queue;
           end else if (deferred) begin
             qs_addr <= qs_addr;
@@ -656,10 +663,10 @@ module queue_engine
     deq_ack && !deq_empty |-> deq_base == 11'(deq_slot) * 11'd6);
   enqueue_in_range: assert property (@(posedge clk) disable iff (!rst_n)
     commit || deferred_commit |-> oldest.slot < 9'(NUM_SLOTS));
-  one_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
-    dequeue_start |-> !(read_now && data_now) && !deferred);
   deferred_alone: assert property (@(posedge clk) disable iff (!rst_n)
-    deferred |-> !data_now && !read_now && dequeue == DQ_READ && qs_addr == oldest.queue);
+    deferred |-> !read_now && !late && dequeue == DQ_READ && qs_addr == oldest.queue);
+  late_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    late |-> !read_now && !data_now && !deferred && dequeue == DQ_DATA);
   stage_kept: assert property (@(posedge clk) disable iff (!rst_n)
     choosing |-> stage_fill < 3'(STAGE_DEPTH));
   link_room: assert property (@(posedge clk) disable iff (!rst_n)

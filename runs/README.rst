@@ -399,3 +399,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - 16,190
      - enqueue-rate
+   * - queue engine with writes kept beside dequeues (enqueue rate)
+     - top
+     - synthesis; eleven bench runs pass
+     - +0.7 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16,309
+     - enqueue-rate

@@ -13,21 +13,36 @@ cut (ABORTS) or dropped at word 0 (RX_FULL_DROPS), whatever their egress.
 Fix
 ---
 
-The mend is in ``queue_engine`` alone. An enqueue reads its queue_state
-entry and writes it two cycles later, and the next enqueue reads in the cycle
-between, so queue_state takes an enqueue every two cycles. When both name one
-queue the second takes the first's write data in place of the macro's. The
-request stage grew from one entry to four and takes a request in every cycle,
-served in order. queue_state is given each cycle to a dequeue's read, an
-enqueue's write, a dequeue's write and an enqueue's read, in that order. A
-dequeue still reads at once, in the same cycle as before, and enqueues that
-have only read give way. While the dequeue waits for its link, enqueues of
-other queues go on. An enqueue of the queue that the dequeue holds is added
-at the dequeue's tail register and needs only its link write, and the
-dequeue writes that tail with the next head. Link writes wait in a
-one-entry hold register, and a dequeue's link read goes only after the writes
-ahead of it. The link request is reloaded only while none is out, as before,
-so the link grant reaches no wide enable.
+The mend is in ``queue_engine`` alone, in two steps. In the first, an
+enqueue reads its queue_state entry and writes it two cycles later, and the
+next enqueue reads in the cycle between, so queue_state takes an enqueue
+every two cycles. When both name one queue the second takes the first's
+write data in place of the macro's. The request stage grew from one entry to
+four and takes a request in every cycle, served in order. queue_state is
+given each cycle to a dequeue's read, an enqueue's write, a dequeue's write
+and an enqueue's read, in that order. While a dequeue waits for its link,
+enqueues of other queues go on. An enqueue of the queue that the dequeue
+holds is added at the dequeue's tail register and needs only its link write,
+and the dequeue writes that tail with the next head. Link writes wait in a
+one-entry hold register, and a dequeue's link read goes only after the
+writes ahead of it. The link request is reloaded only while none is out, as
+before, so the link grant reaches no wide enable.
+
+That step left seven and eight senders into different queues of an egress
+that itself sends at 100G losing frames at word 0. Each dequeue still
+wasted queue_state cycles. The enqueue that had read when the dequeue
+arrived gave way and read again, no enqueue read started in the cycle of
+deq_soon, and none started in the three cycles after the dequeue's request
+while that request was still up. In the second step a dequeue still reads at
+once, in the same cycle as before, but the enqueues in flight are kept. The
+one whose write the dequeue's read displaces keeps its address and data on
+the pins and writes in the next cycle, and the one read after it writes a
+cycle later from the registered read data (``entry``). An enqueue that read
+before the dequeue and writes after it gives way only if it names the
+dequeue's queue, since the dequeue read that entry without it. The engine no
+longer looks at deq_soon when it starts a read, and the request of the
+dequeue being answered holds back no read. A dequeue thus costs its read and
+its write and nothing more.
 
 port_in, queue_mgr and link_arb are unchanged, and so are rtl/port,
 read_arb, cal_sched and slot_alloc. The sweep code is unchanged.
@@ -35,22 +50,45 @@ read_arb, cal_sched and slot_alloc. The sweep code is unchanged.
 Bench
 -----
 
-Run ``enqueue_rate`` (in the sign-off list) sends from seven 100G ports into
-one queue of egress 2, which is disabled and so holds every frame, then from
-all eight ports into eight queues of egress 2, enabled with a calendar of one
-invalid position. Each sender sends 24 back-to-back frames, and port 3 sends
-every fourth frame to egress 6 instead, which must leave. SLOT_LIMIT of
-egress 2 is 511. After each burst the run reads QUEUED, RX_FULL_DROPS, ABORTS
-and LIMIT_DROPS and sweeps egress 2 with a line reset. On the engine of
-Release 1.0::
+Run ``enqueue_rate`` (in the sign-off list) sends 16 back-to-back frames from
+each of seven 100G ports into one queue of egress 2, which is disabled and so
+holds every frame. Then all eight ports send 16 frames each into eight
+queues of egress 2, which is enabled with a calendar that names those eight
+queues, so it sends at 100G while the burst arrives. Port 3 sends every
+fourth frame to egress 6 instead, which must leave. SLOT_LIMIT of egress 2
+is 511. After each burst the run reads QUEUED (or the rise of TX_FRAMES of
+egress 2 when it sends), RX_FULL_DROPS, ABORTS and LIMIT_DROPS, and sweeps
+egress 2 with a line reset. Until the second step the second burst held
+eight senders into a held egress. It was changed to the sending egress, the
+harder case, and both bursts were cut from 24 to 16 frames, so that the run
+keeps about its former length.
 
-   BENCH FAIL DR-3 [DR-3] at 4386.700 ns: 7 senders into 1 queues of egress 2: 122 of 162 frames held, 31 dropped at word 0, 10 cut, 0 refused
-   FIGURE enqueue_rate_sent 186 FIGURE enqueue_rate_held 105 FIGURE enqueue_rate_full_drops 49 FIGURE enqueue_rate_aborts 33 FIGURE enqueue_rate_limit_drops 0
+In the simulator, on the engine of Release 1.0::
 
-After the mend::
+   FIGURE enqueue_rate_sent 108 FIGURE enqueue_rate_held 86 FIGURE enqueue_rate_full_drops 15 FIGURE enqueue_rate_aborts 7
+   BENCH FAIL DR-3 [DR-3] at 4276.700 ns: 7 senders into 1 queues of egress 2: 86 of 108 frames held, 15 dropped at word 0, 7 cut, 0 refused
+   FIGURE enqueue_rate_sent 124 FIGURE enqueue_rate_held 53 FIGURE enqueue_rate_full_drops 44 FIGURE enqueue_rate_aborts 30
 
-   test=enqueue_rate    pass    6.0 s FIGURE enqueue_rate_sent 162 FIGURE enqueue_rate_held 162 FIGURE enqueue_rate_full_drops 0 ...
-   FIGURE enqueue_rate_sent 186 FIGURE enqueue_rate_held 186 FIGURE enqueue_rate_full_drops 0 FIGURE enqueue_rate_aborts 0 FIGURE enqueue_rate_limit_drops 0
+On the engine after the first step::
+
+   FIGURE enqueue_rate_sent 124 FIGURE enqueue_rate_held 119 FIGURE enqueue_rate_full_drops 4 FIGURE enqueue_rate_aborts 1
+   BENCH FAIL DR-3 [DR-3] at 8846.700 ns: 8 senders into 8 queues of egress 2: 119 of 124 frames held, 4 dropped at word 0, 1 cut, 0 refused
+
+After the second step::
+
+   FIGURE enqueue_rate_sent 108 FIGURE enqueue_rate_held 108 FIGURE enqueue_rate_full_drops 0 FIGURE enqueue_rate_aborts 0
+   FIGURE enqueue_rate_sent 124 FIGURE enqueue_rate_held 124 FIGURE enqueue_rate_full_drops 0 FIGURE enqueue_rate_aborts 0
+   BENCH PASS
+
+All eleven runs of the sign-off list pass after the second step
+(``signoff run -j 2 signoff/osux_top.toml --only lock,design,bench``: design
+14 of 14, bench 32 of 32, egress 2 held 108 and 124 frames). Sign-off timed
+the runs at 41.1 s together, with other jobs loading the machine (load
+average about 4 on 15 cores). Run one after the other on the sign-off build
+they took 37.4 s, of which ``enqueue_rate`` took 3.1 s (the former run of two
+bursts of 24 frames took 2.8 s and 3.0 s). The runs align, mixed, oversub,
+queue, throttle, workload, reset_alone and reset_min also pass with seeds 3,
+4 and 5 on the bench of ``tb/run_bench.sh``.
 
 The options ``+senders``, ``+spread=1`` (one queue per sender),
 ``+dequeue=1`` (egress 2 enabled, its calendar naming the queues used, so it
@@ -60,18 +98,27 @@ frames per sender (310 frames from eight) on a bench that
 ``tb/run_bench.sh`` has built. Frames held is QUEUED without dequeues and
 the rise of TX_FRAMES of egress 2 with them.
 
-.. list-table:: Frames held of those sent, 40 frames per sender
+.. list-table:: Frames held of those sent, 40 frames per sender, with those dropped at word 0 and cut
    :header-rows: 1
 
    * - senders
      - queues
      - egress 2 sends
      - sent
-     - Release 1.0 (dropped at word 0, cut)
-     - mended (dropped at word 0, cut)
+     - Release 1.0
+     - first step
+     - second step
+   * - 4
+     - one
+     - no
+     - 150
+     - 150
+     - 150
+     - 150
    * - 5
      - one
      - no
+     - 190
      - 190
      - 190
      - 190
@@ -81,11 +128,13 @@ the rise of TX_FRAMES of egress 2 with them.
      - 230
      - 195 (30, 5)
      - 230
+     - 230
    * - 7
      - one
      - no
      - 270
      - 187 (63, 22)
+     - 270
      - 270
    * - 8
      - one
@@ -93,11 +142,27 @@ the rise of TX_FRAMES of egress 2 with them.
      - 310
      - 152 (100, 65)
      - 310
+     - 310
+   * - 4
+     - different
+     - no
+     - 150
+     - 150
+     - 150
+     - 150
+   * - 5
+     - different
+     - no
+     - 190
+     - 190
+     - 190
+     - 190
    * - 6
      - different
      - no
      - 230
      - 198 (29, 3)
+     - 230
      - 230
    * - 7
      - different
@@ -105,11 +170,13 @@ the rise of TX_FRAMES of egress 2 with them.
      - 270
      - 193 (63, 16)
      - 270
+     - 270
    * - 8
      - different
      - no
      - 310
      - 159 (95, 59)
+     - 310
      - 310
    * - 4
      - one
@@ -117,23 +184,55 @@ the rise of TX_FRAMES of egress 2 with them.
      - 150
      - 129 (21, 0)
      - 150
+     - 150
+   * - 5
+     - one
+     - yes
+     - 190
+     - 111 (55, 26)
+     - 190
+     - 190
    * - 6
      - one
      - yes
      - 230
      - 78 (97, 64)
      - 230
+     - 230
+   * - 7
+     - one
+     - yes
+     - 270
+     - 67 (119, 90)
+     - 270
+     - 270
    * - 8
      - one
      - yes
      - 310
      - 62 (146, 107)
      - 310
+     - 310
+   * - 4
+     - different
+     - yes
+     - 150
+     - 138 (12, 0)
+     - 150
+     - 150
+   * - 5
+     - different
+     - yes
+     - 190
+     - 132 (48, 13)
+     - 190
+     - 190
    * - 6
      - different
      - yes
      - 230
      - 105 (82, 46)
+     - 230
      - 230
    * - 7
      - different
@@ -141,105 +240,122 @@ the rise of TX_FRAMES of egress 2 with them.
      - 270
      - 88 (112, 76)
      - 265 (5, 0)
+     - 270
    * - 8
      - different
      - yes
      - 310
      - 67 (147, 100)
      - 270 (40, 0)
+     - 310
 
 No case refused a frame for its slot limit, and the frames for egress 6 left
-in every case. The two failing cases fail on the drop counters alone, with no
-data, order or assertion failure. The runs align, mixed, oversub, queue,
-throttle, workload, reset_alone and reset_min also pass with seeds 3, 4 and 5
-on the mended RTL. All eleven runs of the sign-off list pass on the
-mended RTL (``signoff run -j 2 signoff/osux_top.toml --only
-lock,design,bench``: design 14 of 14, bench 32 of 32). Sign-off timed the
-runs at 40.1 s and 43.7 s together in two such runs, with other jobs loading
-the machine (load average 5.7 and 6.9 on 15 cores). Run one after the other
-on its bench they took 34.3 s at the lower load, of which ``enqueue_rate``
-took 3.0 s, and 45.4 s at the higher, of which it took 2.8 s.
+in every case. The two cases that the first step left open fail on the drop
+counters alone, with no data, order or assertion failure. The engine after
+the first part of the second step, which kept only the displaced write and
+still started no second read in the cycle of deq_soon, also held every
+frame in all 20 cases.
 
 Budget
 ------
 
-An enqueue costs two queue_state cycles and an enqueue of a queue that a
-dequeue holds costs none. A dequeue costs its read and its write and up to
-two cycles more, the cycle after deq_soon in which no enqueue starts and the
-read that gives way. Without dequeues an engine thus takes 9.3 enqueues in a
-100G frame time against at most eight from eight senders, and nothing builds
-up beyond the four stage entries and the two entries of each port_in. With
-the egress sending at 100G from one queue, the enqueues that arrive while
-the dequeue holds that queue cost nothing, which covers the dequeue.
+An enqueue costs two queue_state cycles, an enqueue of a queue that a
+dequeue holds costs none, and a dequeue costs two. Without dequeues an engine
+thus takes 9.3 enqueues in a 100G frame time against at most eight from
+eight senders. With the egress sending at 100G from queues that differ from
+frame to frame, eight senders and the dequeue need 18 of the 18.55 cycles,
+so the engine keeps up and nothing builds up beyond the four stage entries
+and the two entries of each port_in. The margin is 0.55 cycles a frame
+time, 3%.
 
-With the egress sending at 100G from queues that differ from frame to frame,
-eight senders need 16 cycles for their enqueues and 2 to 4 for the dequeue in
-each 18.55, a deficit of up to 0.7 enqueues a frame time. A backlog can grow
-only while the egress holds fewer frames than its slot limit and slots
-remain, since the allocator refuses every further frame, so it lasts at most
-min(SLOT_LIMIT, 340) / (n - 1) frame times for n senders, 48.6 for eight.
-The backlog is therefore bounded by 0.7 x 48.6, about 34 frames, against the
-20 entries of the stage and the eight port_in. The measured loss (40 of 310
-with eight senders, 5 of 270 with seven) shows that the mend does not cover
-this case.
+Two waits remain outside this count. Enqueue reads stop while a dequeue
+request waits for the previous dequeue to finish, and an enqueue of the
+queue that a dequeue holds waits at the head of the stage until it can be
+added at the tail. Both are short and were not counted. Should they exceed
+the margin, a backlog can grow only while the egress holds fewer frames than
+its slot limit and slots remain, since the allocator refuses every further
+frame, so it lasts at most min(SLOT_LIMIT, 340) / (n - 1) frame times for n
+senders, 48.6 for eight. Against the 20 entries of the stage and the eight
+port_in, a loss of 0.4 enqueues a frame time would be absorbed.
 
 Sweep
 -----
 
-The sweep still costs about 1 cycle for each empty queue and 3 for each
-queued frame. Egress 2 reopened 580 ns after its line reset with 150 frames
-held and 940 ns with 310 (both RTLs alike), 2.25 ns or 3.0 cycles a frame,
-and egress 1 with no frame after 280 ns. These times are read by APB polling
-(about 60 ns a read). 340 frames in 256 queues take about 256 + 3 x 340 =
-1,280 cycles, within the bound of about 1,300 that the specification
-gives (What each reset alone does).
+The sweep code is unchanged and so is its cost, about 1 cycle for each empty
+queue and 3 for each queued frame. After the second step egress 2 reopened
+580 ns after its line reset with 150 frames held and 940 ns with 310, 2.25
+ns or 3.0 cycles a frame, and 280 ns after it with no frame, the same times
+as on the earlier engines. These times are read by APB polling (about 60 ns
+a read). 340 frames in 256 queues take about 256 + 3 x 340 = 1,280 cycles,
+within the bound of about 1,300 that the specification gives (What each
+reset alone does).
 
 Synthesis
 ---------
 
-``make synth-top SYNTH_THREADS=2`` on both RTLs, the figures before repair
-from a path report added to a copy of the script:
+``make synth-top SYNTH_THREADS=2`` on each RTL (one thread for the last
+three), the figures before repair from a path report added to a copy of the
+script:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - Release 1.0
-     - mended
+     - first step
+     - second step
    * - registers
      - 27,655
      - 28,935
+     - 29,055
    * - area (um2)
      - 42,645
      - 43,433
+     - 43,553
    * - LVT and SLVT cells
      - 2.0%, 1.6%
      - 2.9%, 2.0%
+     - 3.8%, 2.3%
    * - worst estimated slack, after sizing
      - +3.0 ps (slot_alloc)
      - +0.5 ps (port_in)
+     - +0.7 ps (slot_alloc)
    * - worst engine endpoint, ideal wires, before repair
      - -47 ps (deq_base)
      - -124 ps (link_slot)
+     - -94 ps (tail)
 
-The 1,280 added registers are 160 per engine: the stage, its pointers, the
+The first step added 160 registers per engine: the stage, its pointers, the
 hold register, the dequeue's queue and head, and the link data as a
-register. The engine's worst path before repair runs from read_pointer
-through the stage select and the enqueue-at-tail decision to link_slot.
+register. The second adds 15 per engine, the two flags of the kept writes
+and the bits of ``entry`` that the late write now reads. Its worst engine
+path runs from ``state`` through the sweep and absorb selects to ``tail``,
+and ``link_slot`` and ``hold_slot`` from read_pointer follow. The select of
+the late write's source adds one level on the path from the macro's read
+data to ``qs_wdata``. After sizing, the worst path of the whole top has
++0.7 ps, so every path at that level is thin once the layout adds wires and
+skew.
 
 Open
 ----
 
-- Seven and eight 100G senders into different queues of an egress that
-  itself sends at 100G lose 5 of 270 and 40 of 310 frames (table above).
-  Closing it needs the dequeue's two wasted cycles back, for instance by
-  deferring the write of an enqueue that gives way instead of reading it
-  again, or a deeper backlog than the 20 entries.
+- The two waits named under Budget were not measured, so the margin of 3% is
+  an estimate and holds for the cases run.
+- The comment on deq_soon in ``cal_sched`` says that it keeps the engine from
+  starting an enqueue before a dequeue. The engine now uses deq_soon only to
+  hold back the sweep, and that file is not part of this change.
+- In the simulator the assertion credits_bounded of ``cal_sched`` and
+  ``eg_unpack`` fails in every cycle from 917 ns in the runs queue and
+  enqueue_rate, on the engine of Release 1.0 as well. The bench in Verilator
+  does not evaluate assertions. This was not followed up.
 - The engine model of the model checks (queue_engine.m) still describes an
-  engine that runs one operation at a time and was not run. The overlap is
-  checked by the bench alone.
+  engine that runs one operation at a time and was not run. The overlap and
+  the kept writes are checked by the bench and the engine's assertions alone.
 - Timing is checked only by the synthesis estimate. No layout, gate-level
   simulation, coverage, mutants or equivalence run was made.
-- The sign-off list now has eleven of its twelve runs. Its time together in
-  the sign-off build was over 40 s on the loaded machine and was not
-  measured on a quiet one.
+- The sign-off list now has eleven of its twelve runs. Sign-off timed it at
+  41.1 s on the loaded machine, over the 40 s allowed, and 37.4 s one run
+  after the other. It was not timed on a quiet machine.
+- The failing lines of the first step and of Release 1.0 come from the
+  simulator, which builds the bench in seconds. The 20 cases of
+  ``tb/enqueue_rate.sh`` on those engines ran in Verilator.

@@ -213,7 +213,8 @@
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=rate_switch",
       "+test=held_slots",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=enqueue_rate"
     ]
   },
   "spec": "doc/plan.rst",

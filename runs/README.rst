@@ -409,3 +409,23 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - 15,415
      - apb-and-gate-reset
+   * - queue engine with overlapped enqueues (enqueue rate), on the Release 1.0 RTL otherwise
+     - top
+     - synthesis; eleven bench runs pass
+     - +0.5 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16,190
+     - enqueue-rate
+   * - queue engine with writes kept beside dequeues (enqueue rate)
+     - top
+     - synthesis; eleven bench runs pass
+     - +0.7 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16,309
+     - enqueue-rate

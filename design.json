@@ -212,9 +212,7 @@
       "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=rate_switch",
-      "+test=held_slots",
-      "+test=core_reset",
-      "+test=enqueue_rate"
+      "+test=ingress_rate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -662,6 +662,17 @@ module osux_tb;
     end
   endfunction
 
+  // a further part of the same run starts from power-on, after a core reset
+  // that drops whatever the last part left held
+  task automatic next_part();
+    drain(4000.0);
+    core_reset_assert();
+    reset_traffic();
+    for (int port = 0; port < PORTS; port++)
+      start_now[port] = 0;
+    forget_counters();
+  endtask
+
   // checks at the end of a run
 
   task automatic check_identity();
@@ -2115,12 +2126,21 @@ module osux_tb;
       "oversub": run_oversub();
       "throttle": run_throttle();
       "queue": run_queue();
-      "reset_alone": run_reset_alone();
+      "reset_alone": begin
+        run_reset_alone();
+        next_part();
+        run_core_reset();
+      end
       "reset_min": run_reset_min();
       "rate_switch": run_rate_switch();
       "held_slots": run_held_slots();
       "core_reset": run_core_reset();
       "enqueue_rate": run_enqueue_rate();
+      "ingress_rate": begin
+        run_enqueue_rate();
+        next_part();
+        run_held_slots();
+      end
       default: model.fail("BENCH", $sformatf("no run named %s", test_name));
     endcase
     finish_run();

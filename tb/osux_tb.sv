@@ -2056,6 +2056,139 @@ module osux_tb;
     check_all_counters(0);
   endtask
 
+  // reopen after a line reset
+  // Ports other than egress 2 fill it with +frames frames spread over +queues
+  // queues (the last of them queue 255), and with +traffic=1 they carry 100G
+  // traffic among themselves while egress 2 is reset for 40 ns. The reopen
+  // time is bracketed by the PORT_STATUS reads on either side of it.
+  localparam int REOPEN_EGRESS = 2;
+  localparam int REOPEN_FIRST_TPN = 64;
+  localparam int REOPEN_RING_TPN = 50;
+
+`ifndef NETLIST
+  realtime sweep_started;
+  realtime sweep_ended;
+
+  always @(negedge dut.line_reset[REOPEN_EGRESS])
+    sweep_started = $realtime;
+  always @(posedge dut.egress_open[REOPEN_EGRESS])
+    sweep_ended = $realtime;
+`endif
+
+  task automatic run_reopen();
+    int frames;
+    int queue_count;
+    int traffic_on;
+    int per_sender;
+    int spacing;
+    int reached;
+    int senders[$];
+    int queues[$];
+    logic [31:0] status;
+    realtime released;
+    realtime read_begin;
+    realtime last_closed;
+    realtime first_open;
+
+    if (!$value$plusargs("frames=%d", frames))
+      frames = 340;
+    if (!$value$plusargs("queues=%d", queue_count))
+      queue_count = 256;
+    if (!$value$plusargs("traffic=%d", traffic_on))
+      traffic_on = 0;
+    model.findings = "DR-15";
+    power_on(60.0, 60.0, 60.0);
+    check_identity();
+
+    // fill and ring connections
+    for (int port = 0; port < PORTS; port++) begin
+      if (port != REOPEN_EGRESS)
+        senders.push_back(port);
+    end
+    per_sender = (queue_count + senders.size() - 1) / senders.size();
+    spacing = 256 / queue_count;
+    foreach (senders[s]) begin
+      int tpns[$];
+      for (int t = 0; t < per_sender; t++) begin
+        int queue;
+        queue = ((s * per_sender + t) % queue_count) * spacing + spacing - 1;
+        set_conn(senders[s], REOPEN_FIRST_TPN + t, 1, REOPEN_EGRESS, queue, t);
+        tpns.push_back(REOPEN_FIRST_TPN + t);
+      end
+      set_tpns(senders[s], tpns);
+      traffic[senders[s]].frames_left = frames / senders.size() + (s < frames % senders.size() ? 1 : 0);
+      set_conn(senders[s], REOPEN_RING_TPN, 1, senders[(s + 1) % senders.size()], 5, 90 + s);
+    end
+    apb_write(port_addr(REOPEN_EGRESS, SLOT_LIMIT), 511);
+    queues = '{-1};
+    set_calendar(REOPEN_EGRESS, queues);
+    queues = '{5};
+    foreach (senders[s]) begin
+      set_calendar(senders[s], queues);
+      enable_port(senders[s], 0);
+    end
+
+    // fill
+    model.may_fill[REOPEN_EGRESS] = 1;
+    foreach (senders[s])
+      traffic[senders[s]].active = 1;
+    foreach (senders[s]) begin
+      while (traffic[senders[s]].frames_left != 0 || rx_busy[senders[s]])
+        #(10.0);
+      traffic[senders[s]].active = 0;
+    end
+    wait_queued(REOPEN_EGRESS, frames, 2000.0, reached);
+    $display("FIGURE reopen_queued %0d", reached);
+    if (reached != frames)
+      model.fail("DR-15", $sformatf("egress %0d holds %0d of %0d frames before its line reset", REOPEN_EGRESS, reached, frames));
+
+    // The ring egresses may refuse frames while egress 2 holds the buffer.
+    if (traffic_on) begin
+      foreach (senders[s]) begin
+        model.may_fill[senders[s]] = 1;
+        set_tpns(senders[s], '{REOPEN_RING_TPN});
+        traffic[senders[s]].frames_left = -1;
+        traffic[senders[s]].active = 1;
+      end
+      #(1000.0);
+    end
+
+    // reset and poll
+    line_reset(REOPEN_EGRESS, 40.0, 0, 0, 0);
+    released = $realtime;
+    last_closed = released;
+    forever begin
+      read_begin = $realtime;
+      read_reg(port_addr(REOPEN_EGRESS, PORT_STATUS), status);
+      if (status[1]) begin
+        first_open = $realtime;
+        model.egress_reopened(REOPEN_EGRESS, first_open);
+        break;
+      end
+      last_closed = read_begin;
+      if ($realtime - released > 10000.0) begin
+        model.fail("DR-15", $sformatf("egress %0d still closed 10 us after its line reset", REOPEN_EGRESS));
+        break;
+      end
+    end
+    $display("FIGURE reopen_closed_at_cycles %0d", int'((last_closed - released) / core_period));
+    $display("FIGURE reopen_open_by_cycles %0d", int'((first_open - released) / core_period));
+    $display("FIGURE reopen_read_ns %0.1f", first_open - read_begin);
+`ifndef NETLIST
+    $display("FIGURE reopen_sweep_cycles %0d", int'((sweep_ended - sweep_started) / core_period));
+    $display("FIGURE reopen_release_cycles %0d", int'((sweep_ended - released) / core_period));
+`endif
+
+    read_reg(port_addr(REOPEN_EGRESS, QUEUED), status);
+    if (status[8:0] != 0)
+      model.fail("DR-15", $sformatf("egress %0d holds %0d frames after its sweep", REOPEN_EGRESS, status[8:0]));
+    stop_all_traffic();
+    drain(4000.0);
+    for (int port = 0; port < PORTS; port++)
+      model.may_fill[port] = 0;
+    check_all_counters(0);
+  endtask
+
   initial begin
     int limit_us;
     core_rst_n = 1;
@@ -2136,6 +2269,7 @@ module osux_tb;
       "held_slots": run_held_slots();
       "core_reset": run_core_reset();
       "enqueue_rate": run_enqueue_rate();
+      "reopen": run_reopen();
       "ingress_rate": begin
         run_enqueue_rate();
         next_part();

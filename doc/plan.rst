@@ -309,7 +309,12 @@ line_rst_n_N alone
    through st_line_reset, closes egress N, frees the slot of every frame that
    completes for egress N, and drops new frames for egress N at lookup. After
    release, egress N stays closed until a sweep of its 256 queues has freed
-   every frame queued for it (at most about 1,300 core cycles). Only then does
+   every frame queued for it. The sweep ends about 265 core cycles after the
+   release with no frame queued, and 3 cycles later for each queued frame and
+   for each nonempty queue, so with all 340 slots queued for the egress it
+   ends within 2,050 cycles (bench run reopen). Each link read and each free
+   of the sweep can wait up to 7 cycles for the other engines, which raises
+   the bound to 6,200 cycles if they contend for every access. Only then does
    its scheduler restart, at calendar position 0. Other ports lose nothing.
 
 Partition ``osux_port``

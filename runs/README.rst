@@ -429,3 +429,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - 16,309
      - enqueue-rate
+   * - reopen time after a line reset, 340 frames in 256 queues (bench run reopen)
+     - top
+     - RTL simulation; 2,050 core cycles from the release
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - enqueue-rate

@@ -359,3 +359,165 @@ Open
 - The failing lines of the first step and of Release 1.0 come from the
   simulator, which builds the bench in seconds. The 20 cases of
   ``tb/enqueue_rate.sh`` on those engines ran in Verilator.
+
+Reopen time after a line reset
+------------------------------
+
+The specification gave about 1,300 core cycles for the sweep that reopens an
+egress after its line reset (What each reset alone does). A measurement on
+Release 1.0 with 340 frames queued over all 256 queues found the egress still
+closed 2,079 cycles after the release. The sweep code is the same on the
+mended engine, and the bound had left out the cost of a nonempty queue.
+
+The sweep is counted from the first cycle in which the engine sees
+line_reset low. Two cycles start it (RUN clears sweep_pending, then starts
+the read of queue 0), and SW_READ and SW_DATA put the check of queue 0 in
+the fourth cycle. An empty queue costs one cycle, since the reads run two
+queues ahead of SW_CHECK. A queue with k frames costs 3k + 4 cycles. Each
+frame but the tail takes SW_LINK (one cycle when granted at once) and two
+SW_FREE cycles to the free acknowledge. The tail's free is requested again
+in the cycle after the previous acknowledge, because slot_alloc masks a port
+in its acknowledge cycle, and SW_CLEAR, RUN, SW_READ and SW_DATA follow
+before the next check. A nonempty queue 255 ends at SW_CLEAR and skips the
+last three of them. With F frames in Q nonempty queues the egress opens
+
+  260 + 3F + 3Q cycles after the engine sees the release, 3 fewer when
+  queue 255 holds frames,
+
+and the reset synchronizer and the flop beside the partition add 4 or 5
+cycles from the pin. With all 340 slots queued the worst spread is one or
+two frames in every queue, 2,045 cycles, or 2,050 from the pin.
+
+Three waits can add to this. Each link read (F - Q of them) waits for the
+link arbiter of its macro, which grants one of the eight engines in round
+robin, so for at most 7 cycles. Each free (F of them) waits at the engines'
+free port of slot_alloc, also round robin over eight, for at most 7 cycles.
+Other engines free slots there only for discards, so ordinary traffic leaves
+that port alone. A request that reaches the engine during the sweep (a 10G
+frame whose lookup passed just before the close can end after a 40 ns reset)
+is taken after an empty queue's check and costs about 8 cycles and one free.
+No dequeue arrives, since a closed egress takes no calendar position. The
+worst sum for 340 slots is 6,041 cycles with all frames in one queue, or
+about 6,150 with one discard from each other ingress port, which the
+specification rounds to 6,200.
+
+Run ``reopen`` is not in the sign-off list. Egress 2 is disabled with an
+invalid calendar position and SLOT_LIMIT 511, and the seven other ports fill
+it with ``+frames`` frames over ``+queues`` queues (queue 255 among them).
+With ``+traffic=1`` each of those ports then sends 100G frames to the next in
+a ring for 1 us before and during the reset. The line reset lasts 40 ns, and
+PORT_STATUS is read back to back. Each read takes 60 ns (81 cycles), so the
+reads bracket the opening within about 160 cycles. In RTL runs the bench also
+times the fall of the top's line_reset[2] and the rise of egress_open[2],
+which is exact to the cycle. After the sweep QUEUED of egress 2 is 0, and the
+counters and every frame check out. Reproduced with the bench built by
+``tb/run_bench.sh``, for example::
+
+  build/bench/reopen/obj/Vosux_tb +test=reopen +frames=340 +queues=256 \
+      +traffic=1 +period_ns=0.7407 +limit_us=200
+
+.. list-table::
+   :header-rows: 1
+
+   * - frames, queues
+     - other ports
+     - derived
+     - engine (cycles)
+     - from the pin
+     - PORT_STATUS closed at, open by
+   * - 0
+     - idle
+     - 260
+     - 260
+     - 264
+     - 216, 378
+   * - 1 in queue 63
+     - idle
+     - 266
+     - 266
+     - 270
+     - 216, 378
+   * - 14 in queue 255
+     - idle
+     - 302
+     - 302
+     - 307
+     - 216, 378
+   * - 300, 4
+     - idle
+     - 1,169
+     - 1,169
+     - 1,173
+     - 1,107, 1,269
+   * - 300, 4
+     - ring at 100G
+     - 1,169
+     - 1,177
+     - 1,181
+     - 1,107, 1,269
+   * - 300, 256
+     - idle
+     - 1,925
+     - 1,925
+     - 1,929
+     - 1,836, 1,998
+   * - 300, 256
+     - ring at 100G
+     - 1,925
+     - 1,927
+     - 1,932
+     - 1,836, 1,998
+   * - 340, 4
+     - idle
+     - 1,289
+     - 1,289
+     - 1,293
+     - 1,188, 1,350
+   * - 340, 4
+     - ring at 100G
+     - 1,289
+     - 1,299
+     - 1,303
+     - 1,188, 1,350
+   * - 340, 256
+     - idle
+     - 2,045
+     - 2,045
+     - 2,049
+     - 1,998, 2,160
+   * - 340, 256
+     - ring at 100G
+     - 2,045
+     - 2,045
+     - 2,050
+     - 1,998, 2,160
+
+Idle, every run meets the count to the cycle. With the ring traffic the link
+arbiters added 2 to 10 cycles. While egress 2 holds all 340 slots the ring
+frames are refused until the sweep frees slots, so in the 340-frame runs the
+other engines start late. The 300-frame runs leave them 40 slots from the
+start. Seed 2 gave the same figures for the traffic runs with 340 frames
+over 256 queues and 300 over 4. The lines from the 340-frame run over 256
+queues with traffic::
+
+  FIGURE reopen_queued 340
+  FIGURE reopen_closed_at_cycles 1998
+  FIGURE reopen_open_by_cycles 2160
+  FIGURE reopen_sweep_cycles 2045
+  FIGURE reopen_release_cycles 2050
+  BENCH PASS
+
+The specification now gives 2,050 cycles with all 340 slots queued, the
+growth with frames and nonempty queues, and 6,200 as the bound with every
+access contended. The 1,280 cycles estimated under Sweep above counted the
+frames and not the nonempty queues, which is right only for frames in a few
+queues.
+
+Unchecked: the waits of 7 cycles at the link and free arbiters were derived
+and not provoked. No run makes other engines discard during a sweep, and no
+10G frame ends during one. The table comes from the simulator, and the
+340-frame run over 256 queues with traffic was repeated in Verilator with
+the same figures. The eleven runs of the sign-off list pass with the new bench
+in the Verilator build of ``tb/run_bench.sh`` (96.8 s there), but the list
+was not timed in the sign-off build. The sweep is unchanged, so no layout,
+timing or equivalence run was made.

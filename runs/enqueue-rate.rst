@@ -407,14 +407,12 @@ it with ``+frames`` frames over ``+queues`` queues (queue 255 among them).
 With ``+traffic=1`` each of those ports then sends 100G frames to the next in
 a ring for 1 us before and during the reset. The line reset lasts 40 ns, and
 PORT_STATUS is read back to back. Each read takes 60 ns (81 cycles), so the
-reads bracket the opening within about 160 cycles. In RTL runs the bench also
-times the fall of the top's line_reset[2] and the rise of egress_open[2],
-which is exact to the cycle. After the sweep QUEUED of egress 2 is 0, and the
-counters and every frame check out. Reproduced with the bench built by
-``tb/run_bench.sh``, for example::
-
-  build/bench/reopen/obj/Vosux_tb +test=reopen +frames=340 +queues=256 \
-      +traffic=1 +period_ns=0.7407 +limit_us=200
+reads bracket the opening within about 160 cycles. A probe bound into the
+bench by ``scripts/reopen/run_reopen.sh`` (the bench itself never looks
+inside the design) times the fall of the top's line_reset[2] and the rise of
+egress_open[2], which is exact to the cycle. After the sweep QUEUED of
+egress 2 is 0, and the counters and every frame check out. The script runs
+the cases of the table below with 0, 300 and 340 frames.
 
 .. list-table::
    :header-rows: 1

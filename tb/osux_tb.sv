@@ -2060,20 +2060,11 @@ module osux_tb;
   // Ports other than egress 2 fill it with +frames frames spread over +queues
   // queues (the last of them queue 255), and with +traffic=1 they carry 100G
   // traffic among themselves while egress 2 is reset for 40 ns. The reopen
-  // time is bracketed by the PORT_STATUS reads on either side of it.
+  // time is bracketed by the PORT_STATUS reads on either side of it; the
+  // cycle-exact figures come from scripts/reopen, which binds a probe.
   localparam int REOPEN_EGRESS = 2;
   localparam int REOPEN_FIRST_TPN = 64;
   localparam int REOPEN_RING_TPN = 50;
-
-`ifndef NETLIST
-  realtime sweep_started;
-  realtime sweep_ended;
-
-  always @(negedge dut.line_reset[REOPEN_EGRESS])
-    sweep_started = $realtime;
-  always @(posedge dut.egress_open[REOPEN_EGRESS])
-    sweep_ended = $realtime;
-`endif
 
   task automatic run_reopen();
     int frames;
@@ -2174,10 +2165,6 @@ module osux_tb;
     $display("FIGURE reopen_closed_at_cycles %0d", int'((last_closed - released) / core_period));
     $display("FIGURE reopen_open_by_cycles %0d", int'((first_open - released) / core_period));
     $display("FIGURE reopen_read_ns %0.1f", first_open - read_begin);
-`ifndef NETLIST
-    $display("FIGURE reopen_sweep_cycles %0d", int'((sweep_ended - sweep_started) / core_period));
-    $display("FIGURE reopen_release_cycles %0d", int'((sweep_ended - released) / core_period));
-`endif
 
     read_reg(port_addr(REOPEN_EGRESS, QUEUED), status);
     if (status[8:0] != 0)

@@ -412,7 +412,8 @@ bench by ``scripts/reopen/run_reopen.sh`` (the bench itself never looks
 inside the design) times the fall of the top's line_reset[2] and the rise of
 egress_open[2], which is exact to the cycle. After the sweep QUEUED of
 egress 2 is 0, and the counters and every frame check out. The script runs
-the cases of the table below with 0, 300 and 340 frames.
+the cases of the table below with 0, 300 and 340 frames, and at commit
+d8190c7 it gave the same cycle counts as the table for all nine of them.
 
 .. list-table::
    :header-rows: 1

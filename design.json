@@ -211,7 +211,8 @@
       "+test=reset_alone",
       "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=rate_switch"
+      "+test=rate_switch",
+      "+test=read_rate +pattern=same +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

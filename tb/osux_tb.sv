@@ -81,8 +81,14 @@ module osux_tb;
       int clock_seed;
       real phase;
       longint edge_count;
+      int line_ppm;
+      real half_period;
       if (!$value$plusargs("seed=%d", clock_seed))
         clock_seed = 1;
+      // +line_ppm=N runs port n's line clock n * N ppm slow
+      if (!$value$plusargs("line_ppm=%d", line_ppm))
+        line_ppm = 0;
+      half_period = 0.5724 * (1.0 + n * line_ppm * 1.0e-6);
       otu4_clk[n] = 0;
       phase = 0.3 + ((n * 0.1431 + (clock_seed % 16) * 0.0713) - $floor((n * 0.1431 + (clock_seed % 16) * 0.0713) / 1.1448) * 1.1448);
       edge_count = 0;
@@ -90,7 +96,7 @@ module osux_tb;
       forever begin
         otu4_clk[n] = ~otu4_clk[n];
         edge_count++;
-        #(phase + edge_count * 0.5724 - $realtime);
+        #(phase + edge_count * half_period - $realtime);
       end
     end
 
@@ -1690,6 +1696,148 @@ module osux_tb;
     check_all_counters(0);
   endtask
 
+  // egress read rate
+
+  // Ports 0 to senders - 1 send back-to-back frames at 100G with tx_ready
+  // high. In the pattern "shift" port p sends all its frames to egress
+  // (p + shift) mod 8, whose calendar names that one queue at its only
+  // position. In "same" frame k of every port goes to egress k mod 8, and in
+  // "spread" frame k of port p goes to egress (k + p) mod 8, with calendar
+  // position i naming ingress i's queue. After the warm-up no egress may
+  // underrun and no frame may be lost.
+  task automatic run_read_rate();
+    string pattern;
+    int shift;
+    int warm_ns;
+    int measure_ns;
+    int line_ppm;
+    int senders;
+    int queues[$];
+    int frames_before[PORTS];
+    int idles_before[PORTS];
+    int underruns_before[PORTS];
+    int calendar_idles_before[PORTS];
+    int frames_after[PORTS];
+    int idles_after[PORTS];
+    int underruns_after[PORTS];
+    int calendar_idles_after[PORTS];
+    int underrun_total;
+    int calendar_idle_total;
+    int loss_total;
+    real worst_cycles;
+    realtime window_start;
+    realtime window_end;
+    logic [31:0] value;
+
+    if (!$value$plusargs("pattern=%s", pattern))
+      pattern = "shift";
+    if (!$value$plusargs("shift=%d", shift))
+      shift = 1;
+    if (!$value$plusargs("warm_ns=%d", warm_ns))
+      warm_ns = 1000;
+    if (!$value$plusargs("measure_ns=%d", measure_ns))
+      measure_ns = 1000;
+    if (!$value$plusargs("line_ppm=%d", line_ppm))
+      line_ppm = 0;
+    if (!$value$plusargs("senders=%d", senders))
+      senders = PORTS;
+    model.findings = "DR-2";
+    power_on(60.0, 60.0, 60.0);
+    check_identity();
+
+    if (pattern == "shift") begin
+      for (int port = 0; port < PORTS; port++) begin
+        int egress;
+        egress = (port + shift) % PORTS;
+        set_conn(port, 1, 1, egress, port, 100 + port);
+        queues = '{port};
+        set_calendar(egress, queues);
+        set_tpns(port, '{1});
+      end
+    end else begin
+      for (int port = 0; port < PORTS; port++)
+        for (int egress = 0; egress < PORTS; egress++)
+          set_conn(port, 64 + egress, 1, egress, port, 8 * port + egress);
+      queues = '{0, 1, 2, 3, 4, 5, 6, 7};
+      for (int egress = 0; egress < PORTS; egress++)
+        set_calendar(egress, queues);
+      for (int port = 0; port < PORTS; port++) begin
+        int tpns[$];
+        for (int index = 0; index < PORTS; index++)
+          tpns.push_back(64 + (index + (pattern == "spread" ? port : 0)) % PORTS);
+        set_tpns(port, tpns);
+      end
+    end
+    for (int port = 0; port < PORTS; port++)
+      enable_port(port, 0);
+    for (int port = 0; port < senders; port++)
+      traffic[port].active = 1;
+
+    // the counters are read around the window that the lines are counted in
+    #(warm_ns * 1.0);
+    for (int port = 0; port < PORTS; port++) begin
+      read_reg(port_addr(port, TX_UNDERRUNS), value);
+      underruns_before[port] = int'(value);
+      read_reg(port_addr(port, TX_IDLES), value);
+      calendar_idles_before[port] = int'(value);
+    end
+    window_start = $realtime;
+    for (int port = 0; port < PORTS; port++) begin
+      frames_before[port] = model.data_seen[port];
+      idles_before[port] = model.idles_seen[port];
+    end
+    #(measure_ns * 1.0);
+    window_end = $realtime;
+    for (int port = 0; port < PORTS; port++) begin
+      frames_after[port] = model.data_seen[port];
+      idles_after[port] = model.idles_seen[port];
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      read_reg(port_addr(port, TX_UNDERRUNS), value);
+      underruns_after[port] = int'(value);
+      read_reg(port_addr(port, TX_IDLES), value);
+      calendar_idles_after[port] = int'(value);
+    end
+
+    underrun_total = 0;
+    calendar_idle_total = 0;
+    worst_cycles = 0.0;
+    for (int port = 0; port < PORTS; port++) begin
+      int frames;
+      int underruns;
+      int calendar_idles;
+      real cycles;
+      frames = frames_after[port] - frames_before[port];
+      underruns = underruns_after[port] - underruns_before[port];
+      calendar_idles = calendar_idles_after[port] - calendar_idles_before[port];
+      cycles = (window_end - window_start) / (1.1448 * (1.0 + port * line_ppm * 1.0e-6));
+      $display("bench: egress %0d sent %0d data frames and %0d idle OSUs in %0.0f port cycles (%0.2f a frame), TX_UNDERRUNS +%0d, TX_IDLES +%0d",
+               port, frames, idles_after[port] - idles_before[port], cycles, frames == 0 ? 0.0 : cycles / frames, underruns, calendar_idles);
+      underrun_total += underruns;
+      calendar_idle_total += calendar_idles;
+      if (frames > 0 && cycles / frames > worst_cycles)
+        worst_cycles = cycles / frames;
+      if (underruns > 0)
+        model.fail("DR-2", $sformatf("egress %0d underran %0d times after the warm-up", port, underruns));
+    end
+
+    loss_total = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      int drops;
+      drops = 0;
+      read_reg(port_addr(port, LIMIT_DROPS), value);
+      drops += int'(value);
+      read_reg(port_addr(port, RX_FULL_DROPS), value);
+      drops += int'(value);
+      if (drops > 0)
+        model.fail("DR-2", $sformatf("ingress %0d dropped %0d frames (LIMIT_DROPS and RX_FULL_DROPS)", port, drops));
+      loss_total += drops;
+    end
+    $display("bench: read rate %0.3f port cycles a frame at worst, %0d underruns, %0d calendar idles, %0d frames dropped",
+             worst_cycles, underrun_total, calendar_idle_total, loss_total);
+    drain(4000.0);
+  endtask
+
   initial begin
     int limit_us;
     core_rst_n = 1;
@@ -1763,6 +1911,7 @@ module osux_tb;
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
       "rate_switch": run_rate_switch();
+      "read_rate": run_read_rate();
       default: model.fail("BENCH", $sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -1723,7 +1723,8 @@ module osux_tb;
     int calendar_idles_after[PORTS];
     int underrun_total;
     int calendar_idle_total;
-    int loss_total;
+    int limit_drop_total;
+    int full_drop_total;
     real worst_cycles;
     realtime window_start;
     realtime window_end;
@@ -1821,20 +1822,19 @@ module osux_tb;
         model.fail("DR-2", $sformatf("egress %0d underran %0d times after the warm-up", port, underruns));
     end
 
-    loss_total = 0;
+    limit_drop_total = 0;
+    full_drop_total = 0;
     for (int port = 0; port < PORTS; port++) begin
-      int drops;
-      drops = 0;
+      logic [31:0] full_drops;
       read_reg(port_addr(port, LIMIT_DROPS), value);
-      drops += int'(value);
-      read_reg(port_addr(port, RX_FULL_DROPS), value);
-      drops += int'(value);
-      if (drops > 0)
-        model.fail("DR-2", $sformatf("ingress %0d dropped %0d frames (LIMIT_DROPS and RX_FULL_DROPS)", port, drops));
-      loss_total += drops;
+      read_reg(port_addr(port, RX_FULL_DROPS), full_drops);
+      if (value != 0 || full_drops != 0)
+        model.fail("DR-2", $sformatf("ingress %0d dropped frames: LIMIT_DROPS %0d, RX_FULL_DROPS %0d", port, value, full_drops));
+      limit_drop_total += int'(value);
+      full_drop_total += int'(full_drops);
     end
-    $display("bench: read rate %0.3f port cycles a frame at worst, %0d underruns, %0d calendar idles, %0d frames dropped",
-             worst_cycles, underrun_total, calendar_idle_total, loss_total);
+    $display("bench: read rate %0.3f port cycles a frame at worst, %0d underruns, %0d calendar idles, %0d LIMIT_DROPS, %0d RX_FULL_DROPS",
+             worst_cycles, underrun_total, calendar_idle_total, limit_drop_total, full_drop_total);
     drain(4000.0);
   endtask
 

@@ -443,8 +443,8 @@ Top ``osux_top``
        read multiplexer, read data registered once for each side of the die
    * - ``read_arb``
      - 1
-     - grants each bank's read port each cycle to the requesting egress port
-       with the most unused credit, round robin on ties
+     - grants each bank's read port each cycle to one requesting egress port,
+       round robin
    * - ``read_xbar``
      - 1
      - 4-to-8 crossbar of sixths
@@ -545,16 +545,15 @@ inside the partition's stall cover.
 Read arbitration
 ~~~~~~~~~~~~~~~~
 
-Each bank's read port is granted each cycle to the requesting egress port with
-the most unused credit. The ranking is a registered matrix of all 28 pairwise
-comparisons of the urgencies, so it uses the urgencies of the previous cycle,
-which keeps the choice inside one cycle at the slow corner. Among tied ports a
-round-robin pointer decides, and only a win out of a tie moves it, so that one
-more urgent port does not starve the tied ones. As on the write side, an
-egress port's request is ignored in its own grant cycle. Every request's row
-is registered in its request cycle, and in the grant cycle the bank's read
-address is selected from those registers by the registered grant, so that the
-macros see no logic but a one-hot select.
+Each bank's read port is granted each cycle to one of the egress ports that
+request it, round robin, and each bank's pointer moves past every winner. The
+requests are not ranked by unused credit, because an egress whose line has
+just sent an underrun idle holds its credits in the frames behind that idle
+and would rank lowest exactly when it is behind. A scheduler asks for its next
+sixth in the grant cycle of the one before, so a granted egress port is not
+masked. Every request's row is registered in its request cycle, and in the
+grant cycle the bank's read address is selected from those registers by the
+registered grant, so that the macros see no logic but a one-hot select.
 
 Enqueue
 ~~~~~~~
@@ -654,9 +653,12 @@ A position is taken when the egress is open, the port is enabled, the previous
 frame's read requests have all been granted, and at least six credits are
 held. Taking it costs six credits. An invalid position, or a dequeue that
 finds its queue empty, sends one idle request (eg_sof and eg_idle). A
-dequeued frame's six sixths are requested from read_arb in order, one
-request outstanding at a time, so they return in order. The first carries
-eg_sof and the frame's new TPN.
+dequeued frame's six sixths are requested from read_arb in order, one request
+at a time, each after the first in the grant cycle of the one before. Every
+grant reaches port_out after the same latency, so the sixths return in order.
+The first carries eg_sof and the frame's new TPN. Without bank waits a frame
+takes 10 core cycles from one take to the next, which leaves 8.55 of the
+18.55 cycles of a 100G frame for bank waits.
 
 A take is decided from the grant of the last read, the open and enable
 inputs and a few local flops: the credit test, a one-hot copy of the state

@@ -21,7 +21,6 @@ module cal_sched
 
   output logic        rd_req,
   output logic [10:0] rd_addr,
-  output logic [4:0]  rd_urgency,
   output logic        rd_sof,
   output logic [7:0]  rd_tpn,
   input  logic        rd_gnt,
@@ -89,6 +88,7 @@ module cal_sched
   logic [7:0]  entry_queue;
   logic [2:0]  sixth;
   logic        sixth_last;
+  logic        asking_last;
   logic [10:0] read_addr;
   logic [7:0]  read_tpn;
   logic [8:0]  slot;
@@ -153,8 +153,6 @@ module cal_sched
     end
   end
 
-  assign rd_urgency = credits;
-
   // calendar
   // The table window takes the macro only where the registered state allows
   // no take, so the address select settles early. Just after the port is
@@ -195,7 +193,7 @@ module cal_sched
   // dequeue
   // deq_soon keeps the engine from starting an enqueue just before a
   // dequeue arrives, so that the dequeue rarely waits behind one.
-  assign deq_soon = take | (in_read & sixth_last & rd_req);
+  assign deq_soon = take | (in_read & asking_last & rd_req);
   assign deq_req = (in_entry & ram_rdata[8]) | in_dequeue;
   assign deq_queue = in_entry ? ram_rdata[7:0] : entry_queue;
   assign idle = (in_entry & ~ram_rdata[8]) | (in_dequeue & deq_ack & deq_empty);
@@ -263,19 +261,22 @@ module cal_sched
     end
   end
 
-  // reads, one outstanding, in order
+  // reads, one a cycle, in order
   // The first read is asked in the cycle of the engine's answer, from the
   // address 6s that the engine registers with it, one cycle ahead of the
-  // nominal pipeline. A frame then takes 15 cycles without contention, which
-  // leaves room for bank waits within the 18.55 cycles of a 100G frame.
+  // nominal pipeline. Each later read is asked in the grant cycle of the one
+  // before, so a frame takes 10 cycles without contention and leaves more
+  // than 8 for bank waits within the 18.55 cycles of a 100G frame. read_addr
+  // and sixth stay on the oldest read not yet granted.
   // The last read waits while the previous frame's slot is still being
   // freed, so that one retire register is enough.
-  assign hold_last = sixth_last & retire_valid;
-  assign rd_req = frame | (in_read & ~rd_gnt & ~hold_last);
+  assign asking_last = rd_gnt ? (sixth == LAST_SIXTH - 3'd1) : sixth_last;
+  assign hold_last = asking_last & retire_valid;
+  assign rd_req = frame | (in_read & ~last_grant & ~hold_last);
   // The data select on the state alone, since no request or grant is out
   // while the answer is awaited.
-  assign rd_addr = in_dequeue ? deq_base : read_addr;
-  assign rd_sof = in_dequeue | (sixth == 3'd0);
+  assign rd_addr = in_dequeue ? deq_base : read_addr + 11'(rd_gnt);
+  assign rd_sof = in_dequeue | ((sixth == 3'd0) & ~rd_gnt);
   assign rd_tpn = in_dequeue ? deq_tpn : read_tpn;
 
   always_ff @(posedge clk) begin
@@ -370,7 +371,7 @@ module cal_sched
         latency_armed <= 1'b0;
       end
       if ((in_dequeue & ~deq_ack & (latency >= 4'd4))
-          | (in_read & rd_req & (sixth == 3'd0) & (latency >= 4'd5))) begin
+          | (in_read & rd_req & rd_sof & (latency >= 4'd5))) begin
         latency_waited <= 1'b1;
       end
     end

@@ -196,7 +196,6 @@ module osux_top
 
   logic [NUM_PORTS-1:0]        rd_req;
   logic [NUM_PORTS-1:0][10:0]  rd_addr;
-  logic [NUM_PORTS-1:0][4:0]   rd_urgency;
   logic [NUM_PORTS-1:0]        rd_sof;
   logic [NUM_PORTS-1:0][7:0]   rd_tpn;
   logic [NUM_PORTS-1:0]        rd_gnt;
@@ -833,7 +832,6 @@ module osux_top
     .deq_done    (deq_done[0]),
     .rd_req      (rd_req[0]),
     .rd_addr     (rd_addr[0]),
-    .rd_urgency  (rd_urgency[0]),
     .rd_sof      (rd_sof[0]),
     .rd_tpn      (rd_tpn[0]),
     .rd_gnt      (rd_gnt[0]),
@@ -943,7 +941,6 @@ module osux_top
     .deq_done    (deq_done[1]),
     .rd_req      (rd_req[1]),
     .rd_addr     (rd_addr[1]),
-    .rd_urgency  (rd_urgency[1]),
     .rd_sof      (rd_sof[1]),
     .rd_tpn      (rd_tpn[1]),
     .rd_gnt      (rd_gnt[1]),
@@ -1053,7 +1050,6 @@ module osux_top
     .deq_done    (deq_done[2]),
     .rd_req      (rd_req[2]),
     .rd_addr     (rd_addr[2]),
-    .rd_urgency  (rd_urgency[2]),
     .rd_sof      (rd_sof[2]),
     .rd_tpn      (rd_tpn[2]),
     .rd_gnt      (rd_gnt[2]),
@@ -1163,7 +1159,6 @@ module osux_top
     .deq_done    (deq_done[3]),
     .rd_req      (rd_req[3]),
     .rd_addr     (rd_addr[3]),
-    .rd_urgency  (rd_urgency[3]),
     .rd_sof      (rd_sof[3]),
     .rd_tpn      (rd_tpn[3]),
     .rd_gnt      (rd_gnt[3]),
@@ -1273,7 +1268,6 @@ module osux_top
     .deq_done    (deq_done[4]),
     .rd_req      (rd_req[4]),
     .rd_addr     (rd_addr[4]),
-    .rd_urgency  (rd_urgency[4]),
     .rd_sof      (rd_sof[4]),
     .rd_tpn      (rd_tpn[4]),
     .rd_gnt      (rd_gnt[4]),
@@ -1383,7 +1377,6 @@ module osux_top
     .deq_done    (deq_done[5]),
     .rd_req      (rd_req[5]),
     .rd_addr     (rd_addr[5]),
-    .rd_urgency  (rd_urgency[5]),
     .rd_sof      (rd_sof[5]),
     .rd_tpn      (rd_tpn[5]),
     .rd_gnt      (rd_gnt[5]),
@@ -1493,7 +1486,6 @@ module osux_top
     .deq_done    (deq_done[6]),
     .rd_req      (rd_req[6]),
     .rd_addr     (rd_addr[6]),
-    .rd_urgency  (rd_urgency[6]),
     .rd_sof      (rd_sof[6]),
     .rd_tpn      (rd_tpn[6]),
     .rd_gnt      (rd_gnt[6]),
@@ -1603,7 +1595,6 @@ module osux_top
     .deq_done    (deq_done[7]),
     .rd_req      (rd_req[7]),
     .rd_addr     (rd_addr[7]),
-    .rd_urgency  (rd_urgency[7]),
     .rd_sof      (rd_sof[7]),
     .rd_tpn      (rd_tpn[7]),
     .rd_gnt      (rd_gnt[7]),
@@ -1756,7 +1747,6 @@ module osux_top
     .rst_n       (rst_n),
     .rd_req      (rd_req),
     .rd_addr     (rd_addr),
-    .rd_urgency  (rd_urgency),
     .rd_sof      (rd_sof),
     .rd_tpn      (rd_tpn),
     .rd_gnt      (rd_gnt),

@@ -5,7 +5,6 @@ module read_arb
   input  logic                       rst_n,
   input  logic [NUM_PORTS-1:0]       rd_req,
   input  logic [NUM_PORTS-1:0][10:0] rd_addr,
-  input  logic [NUM_PORTS-1:0][4:0]  rd_urgency,
   input  logic [NUM_PORTS-1:0]       rd_sof,
   input  logic [NUM_PORTS-1:0][7:0]  rd_tpn,
   output logic [NUM_PORTS-1:0]       rd_gnt,
@@ -30,13 +29,9 @@ module read_arb
 
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] last_winner;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] kept_winner;
-  logic [NUM_BANKS-1:0][NUM_PORTS-1:0] tied_win;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] goes_first;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] more_urgent;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] as_urgent;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] candidate;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] win;
-  logic [NUM_BANKS-1:0][NUM_PORTS-1:0] tie;
   logic [NUM_BANKS-1:0]                pick_valid;
   logic [NUM_PORTS-1:0]                grant;
 
@@ -50,13 +45,13 @@ module read_arb
   logic [NUM_PORTS-1:0][7:0] grant_tpn;
 
   // round-robin order
-  // A tie win is registered as it is and taken into kept_winner a cycle
-  // later, so that no enable waits for the winner. The pointer is the port
-  // after last_winner, so of two ports i < j, i goes first unless that
+  // A win is registered as it is, in selected, and taken into kept_winner a
+  // cycle later, so that no enable waits for the winner. The pointer is the
+  // port after last_winner, so of two ports i < j, i goes first unless that
   // winner lies in [i, j).
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      last_winner[b] = (tied_win[b] != '0) ? tied_win[b] : kept_winner[b];
+      last_winner[b] = (selected[b] != '0) ? selected[b] : kept_winner[b];
       for (int i = 0; i < NUM_PORTS; i++) begin
         for (int j = 0; j < NUM_PORTS; j++) begin
           goes_first[b][i][j] = ((last_winner[b] & span(i, j)) != '0) ^ (i < j);
@@ -65,39 +60,21 @@ module read_arb
     end
   end
 
-  // urgency order, one cycle old
-  // The pairs are compared a cycle ahead because the compare does not fit in
-  // front of the winner logic at the slow corner. A grant therefore ranks the
-  // requests by the urgency of the cycle before.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      for (int j = 0; j < NUM_PORTS; j++) begin
-        more_urgent[i][j] <= rd_urgency[i] > rd_urgency[j];
-        as_urgent[i][j] <= rd_urgency[i] == rd_urgency[j];
-      end
-    end
-  end
-
-  // highest urgency per bank, round robin on ties
-  // Every pair is weighed at once and each row is reduced by an AND tree,
-  // which is shallower than a compare-and-select tree. An egress granted in
-  // this cycle is masked, so that it may hold rd_req through its grant cycle.
-  // Only a win out of a tie moves the pointer, so that a more urgent egress
-  // cannot hand every other turn to its neighbour.
+  // one winner per bank, round robin
+  // Every pair is weighed at once and each row is reduced by an AND tree. A
+  // scheduler asks for its next sixth in the grant cycle of the one before,
+  // so a granted egress is not masked.
   always_comb begin
     grant = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        candidate[b][i] = rd_req[i] & ~rd_gnt[i] & (rd_addr[i][1:0] == 2'(b));
+        candidate[b][i] = rd_req[i] & (rd_addr[i][1:0] == 2'(b));
       end
       for (int i = 0; i < NUM_PORTS; i++) begin
         win[b][i] = candidate[b][i];
-        tie[b][i] = 1'b0;
         for (int j = 0; j < NUM_PORTS; j++) begin
           if (j != i) begin
-            win[b][i] = win[b][i] & (~candidate[b][j] | more_urgent[i][j]
-                                     | (as_urgent[i][j] & goes_first[b][i][j]));
-            tie[b][i] = tie[b][i] | (candidate[b][j] & as_urgent[i][j]);
+            win[b][i] = win[b][i] & (~candidate[b][j] | goes_first[b][i][j]);
           end
         end
       end
@@ -113,25 +90,18 @@ module read_arb
       for (int b = 0; b < NUM_BANKS; b++) begin
         kept_winner[b] <= (NUM_PORTS)'(1) << (NUM_PORTS - 1);
       end
-      tied_win <= '0;
+      selected <= '0;
     end else begin
       rd_gnt <= grant;
       sel_valid <= pick_valid;
       kept_winner <= last_winner;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        tied_win[b] <= win[b] & tie[b];
-      end
+      selected <= win;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    selected <= win;
   end
 
   // bank read pins in the grant cycle
   // The row is taken from the request cycle's registered address, so that
-  // the macros see only flops and a one-hot select. The scheduler holds its
-  // address through the grant cycle, so the row is the same.
+  // the macros see only flops and a one-hot select.
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_PORTS; e++) begin
       request_row[e] <= rd_addr[e][10:2];

@@ -29,6 +29,7 @@ module read_arb
 
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] last_winner;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] kept_winner;
+  logic [NUM_BANKS-1:0][NUM_PORTS-1:0] new_winner;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] goes_first;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] candidate;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] win;
@@ -45,13 +46,14 @@ module read_arb
   logic [NUM_PORTS-1:0][7:0] grant_tpn;
 
   // round-robin order
-  // A win is registered as it is, in selected, and taken into kept_winner a
-  // cycle later, so that no enable waits for the winner. The pointer is the
-  // port after last_winner, so of two ports i < j, i goes first unless that
-  // winner lies in [i, j).
+  // A win is registered as it is and taken into kept_winner a cycle later,
+  // so that no enable waits for the winner. It has its own register beside
+  // selected, which drives the bank rows alone. The pointer is the port after
+  // last_winner, so of two ports i < j, i goes first unless that winner lies
+  // in [i, j).
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      last_winner[b] = (selected[b] != '0) ? selected[b] : kept_winner[b];
+      last_winner[b] = (new_winner[b] != '0) ? new_winner[b] : kept_winner[b];
       for (int i = 0; i < NUM_PORTS; i++) begin
         for (int j = 0; j < NUM_PORTS; j++) begin
           goes_first[b][i][j] = ((last_winner[b] & span(i, j)) != '0) ^ (i < j);
@@ -90,13 +92,17 @@ module read_arb
       for (int b = 0; b < NUM_BANKS; b++) begin
         kept_winner[b] <= (NUM_PORTS)'(1) << (NUM_PORTS - 1);
       end
-      selected <= '0;
+      new_winner <= '0;
     end else begin
       rd_gnt <= grant;
       sel_valid <= pick_valid;
       kept_winner <= last_winner;
-      selected <= win;
+      new_winner <= win;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    selected <= win;
   end
 
   // bank read pins in the grant cycle

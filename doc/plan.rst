@@ -377,20 +377,26 @@ Events and status
 Crossing depth
 ~~~~~~~~~~~~~~
 
-The requirements accept 4 to 13 words. A slot is free for the writer again
-only after the pointer round trip: the reader sees the write after its
-two-flop synchronizer and reads it in the next core cycle, and the writer sees
-that read after its own synchronizer. At 100G this is 4.3 to 6.6 words. A
-buffer under 7 words therefore stalls a 100G line with no bank contention at
-all, and depths under 7 are not used. The stall cover of the core side is
-(CROSSING_DEPTH - 6.6) x 1.545 core cycles, 8.3 cycles at 12. The word-0
-threshold follows from the same round trip: up to 7 words of seen fill are the
-round trip itself, so a frame is dropped only when the free words seen at word
-0 are fewer than CROSSING_DEPTH - 7. The depth is the parameter
-``CROSSING_DEPTH`` in ``osux_pkg``. It was planned at 12 and set to 13 at the
-first synthesis, the depth within 7 to 13 that comes nearest the planned
-partition size (see Size). At 13 the stall cover is 9.9 core cycles and a
-frame is dropped at word 0 when fewer than 6 free words are seen.
+The requirements accept 4 to 13 words, and only 12 and 13 are used. A slot is
+free for the writer again only after the pointer round trip: the reader sees
+the write after its two-flop synchronizer and reads it in the next core cycle,
+and the writer sees that read after its own synchronizer. At 100G this is 4.3
+to 6.6 words, so a buffer under 7 words stalls a 100G line with no bank
+contention at all. The egress credits set a higher floor. A frame holds its
+six credits from its take until its words leave the crossing buffer, and with
+all eight ports loaded a 100G egress needs the 18 credits that depths 12 and
+13 give (see Egress credits and staging). With 17 credits (depths 10 and 11)
+and 16 (depth 8), 100G egress ports of the bench's read_rate run underran and
+their queues filled (*Egress read rate and crossing depth*, Crossing depth).
+``osux_pkg`` therefore stops elaboration at any other depth. The stall cover
+of the core side is (CROSSING_DEPTH - 6.6) x 1.545 core cycles, 8.3 cycles at
+12. The word-0 threshold follows from the same round trip: up to 7 words of
+seen fill are the round trip itself, so a frame is dropped only when the free
+words seen at word 0 are fewer than CROSSING_DEPTH - 7. The depth is the
+parameter ``CROSSING_DEPTH`` in ``osux_pkg``. It was planned at 12 and set to
+13 at the first synthesis, the depth that comes nearest the planned partition
+size (see Size). At 13 the stall cover is 9.9 core cycles and a frame is
+dropped at word 0 when fewer than 6 free words are seen.
 
 Egress credits and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

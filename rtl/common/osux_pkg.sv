@@ -1,9 +1,17 @@
 package osux_pkg;
 
+  // A loaded 100G egress needs the 18 credits that depths 12 and 13 give, so
+  // elaboration stops at any other depth.
+  function automatic int allowed_depth(int depth);
+    if (depth < 12 || depth > 13)
+      $fatal(1, "crossing depth %0d cannot sustain 100G, use 12 or 13", depth);
+    return depth;
+  endfunction
+
   // sizes
   localparam int NUM_PORTS = 8;
   localparam int CROSSING_DEPTH = 13;
-  localparam int CREDITS = 12 + CROSSING_DEPTH / 2;
+  localparam int CREDITS = 12 + allowed_depth(CROSSING_DEPTH) / 2;
   localparam int WORD_FREE_MIN = CROSSING_DEPTH - 7;
   localparam int NUM_SLOTS = 340;
   localparam int NUM_ADDRESSES = 6 * NUM_SLOTS;

@@ -57,7 +57,7 @@ $(SYNTH_DIR)/osux_top/osux_top.v: $(SYNTH_TOP_RTL) $(SYNTH_TOP_SDC) $(SYNTH_BLOC
 	cat $(@D)/counts.txt
 
 # crossing depth trials on a scratch copy of the package
-SYNTH_DEPTHS ?= 7 8 9 10 11 12 13
+SYNTH_DEPTHS ?= 12 13
 
 .PHONY: synth-depths
 synth-depths: $(foreach depth,$(SYNTH_DEPTHS),$(SYNTH_DIR)/depth$(depth)/osux_port/osux_port.v)

@@ -212,7 +212,8 @@
       "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=rate_switch",
-      "+test=ingress_rate"
+      "+test=ingress_rate",
+      "+test=read_rate +pattern=same +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

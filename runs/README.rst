@@ -389,3 +389,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 26,127
      - top-signoff-fourth
+   * - egress read arbitration round robin, next sixth asked in the grant cycle, crossing depth limited to 12 and 13 (fix-egress, RTL only)
+     - top
+     - RTL simulation (read_rate, 180 sets at depth 13 and loaded sets at depths 7 to 13); synthesis
+     - +0.3 (estimate, not in the changed units)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,322 (own cells)
+     - egress-read-rate

@@ -439,3 +439,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - enqueue-rate
+   * - egress read arbitration round robin, next sixth asked in the grant cycle, crossing depth limited to 12 and 13 (RTL only)
+     - top
+     - RTL simulation (read_rate, 180 sets at depth 13 and loaded sets at depths 7 to 13); synthesis
+     - +0.3 (estimate, not in the changed units)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,322 (own cells)
+     - egress-read-rate

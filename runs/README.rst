@@ -449,3 +449,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - 15,322 (own cells)
      - egress-read-rate
+   * - top laid out again with the six RTL mends (86531b4); partition netlist and layout unchanged
+     - top
+     - routed and extracted in the flow; bench, flat timing and rate switch run; whole sign-off not yet run
+     - +2.0 (flow, SS; tx4_ready)
+     - 0
+     - +5.1 (flow, FF)
+     - 29
+     - 0
+     - 27,623
+     - top-layout-mends

@@ -107,6 +107,14 @@ Sign-off and checks on this layout
        run at 10G; phases fail, see below
    * - ``make model``
      - PASS (the models describe the queue engine of Release 1.0)
+   * - ``make coverage-top``
+     - PASS: 99.743% of lines (1,554 of 1,558) and 99.312% of branches (577
+       of 581)
+   * - ``make mutants``
+     - PASS, 2 of 2 items, with three survivors (below)
+   * - ``make equiv-top``
+     - the synthesized top proved equal to its RTL, 39 of 39 units and the
+       shell, and against the netlist with kept units
 
 The rate switch now applies ``+core_resets=4``. Its shortest phases at the
 multiplexer outputs (ps; the limit is 572):
@@ -137,6 +145,16 @@ shorter than those of steady running. The lines of the SS run::
 
   ratesim mux: port 5: shortest high and low 570.0 and 574.8 ps in 13358 phases of switch windows, 570.0 and 574.8 ps in steady running
   RATESIM sdf_ss: frames PASS, phases FAIL
+
+The mutant check's survivors, from its notes::
+
+  survivor 4 (all): rtl/top/port_in.sv:347: u_port_in4.queue_head_last stuck at 1 in 'move ? queue_head_last : head_last', in the logic of u_port_in4.next_last
+  survivor 97 (control): rtl/port/eg_unpack.sv:99: '!buffer_live' stuck at 0, in the logic of u_port3.u_eg_unpack.in_frame_q
+  survivor 104 (control): rtl/top/apb_bridge.sv:122: '(p_state == P_IDLE) & psel & ~local_access & ~ack_pclk' stuck at 1 ...
+
+Survivors 97 and 104 are Release 1.0's tops 96 and 102 (*Mutant survivors
+and top coverage*), at the lines where the mends moved them. Survivor 4 is
+new and has no test yet.
 
 Not run on this layout
 ----------------------

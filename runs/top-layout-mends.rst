@@ -105,6 +105,10 @@ Sign-off and checks on this layout
    * - ``make -j3 rate-sim-sdf RATE_SIM_CORNERS="ss tt ff"``
      - frames pass at every corner, with four core resets while the ports
        run at 10G; phases fail, see below
+   * - ``signoff run --only slack,electrical``
+     - PASS: slack 60 of 60 items, electrical 19 of 19; setup +7.2 ps at
+       SS, hold +5.1 ps at FF (``setup_slack_ns=0.007242
+       hold_slack_ns=0.005061``); 1 h 44 min on a loaded machine
    * - ``make model``
      - PASS (the models describe the queue engine of Release 1.0)
    * - ``make coverage-top``
@@ -161,9 +165,8 @@ Not run on this layout
 
 - The top's whole sign-off, about six hours, and with it drc, lvs, ir,
   mutants, coverage, gate-level simulation and sign-off's own equivalence.
-  Sign-off's slack and electrical checks and the partition's whole run on
-  the mended bench were started on this build after the layout and had not
-  ended at the time of this record.
+  The partition's whole run on the mended bench was started on this build
+  after the layout and had not ended at the time of this record.
 - The clock trees across the hierarchy (``make flat-clock``) and DR-17's
   SRAM clock criterion, the equivalence checks of the new netlists, scan
   shift on the new netlists, and the hand-off views.

@@ -165,8 +165,12 @@ Not run on this layout
 
 - The top's whole sign-off, about six hours, and with it drc, lvs, ir,
   mutants, coverage, gate-level simulation and sign-off's own equivalence.
-  The partition's whole run on the mended bench was started on this build
-  after the layout and had not ended at the time of this record.
+- The partition's whole run on the mended bench (``signoff run
+  signoff/osux_port.toml``, 2 h 22 min on a loaded machine) ended with
+  ``SIGNOFF FAIL osux_port (not signed off): 27 passed; failed: record``.
+  Its record check found bench_core_reset_access_margin_ns missing from
+  runs/signoff.csv and power at 6.7586 mW against the recorded 6.9056 mW;
+  both come from the changed bench, and a run with ``--record`` was not made.
 - The clock trees across the hierarchy (``make flat-clock``) and DR-17's
   SRAM clock criterion, the equivalence checks of the new netlists, scan
   shift on the new netlists, and the hand-off views.

@@ -191,8 +191,9 @@ module cal_sched
   end
 
   // dequeue
-  // deq_soon keeps the engine from starting an enqueue just before a
-  // dequeue arrives, so that the dequeue rarely waits behind one.
+  // deq_soon is high at a take and while the last sixth's read is asked.
+  // The queue engine reads it only in its line-reset sweep: while it is
+  // high, a waiting enqueue doesn't stop the sweep; the dequeue request does.
   assign deq_soon = take | (in_read & asking_last & rd_req);
   assign deq_req = (in_entry & ram_rdata[8]) | in_dequeue;
   assign deq_queue = in_entry ? ram_rdata[7:0] : entry_queue;

@@ -2062,6 +2062,95 @@ module osux_tb;
     check_all_counters(0);
   endtask
 
+  // sixths behind taken enqueue entries
+  // Every port at 100G sends rounds to one egress port (HEAD_LAST_EGRESS):
+  // one to twelve one-word data frames, each cut by the next after two idle
+  // port cycles, then a whole frame right behind them. The eight ports' cut
+  // frames are discarded through that egress's one queue engine, so its
+  // acknowledges fall behind, both enqueue entries of a port stay taken, and
+  // the whole frame's sixths move to the head meanwhile. A frame may then be
+  // dropped at word 0, so the reference model takes every frame of the burst
+  // as one that may be lost, and the run counts at the pins instead: every
+  // data frame once (RX_FRAMES or RX_FULL_DROPS), an abort for every cut frame
+  // that reached the top, and every whole frame that reached it leaving the
+  // egress. Outside the sign-off list; scripts/head_last binds a probe that
+  // checks that such a sixth is asked for at once (specification, Enqueue).
+  localparam int HEAD_LAST_EGRESS = 1;
+
+  task automatic run_head_last();
+    int queues[$];
+    int frames_before[PORTS];
+    int drops_before[PORTS];
+    int aborts_before[PORTS];
+    int frames_after[PORTS];
+    int drops_after[PORTS];
+    int aborts_after[PORTS];
+    int sent_before;
+    int data_frames;
+    int accepted_total;
+    int cut_total;
+    int left;
+    logic [31:0] value;
+
+    power_on(60.0, 60.0, 60.0);
+    check_identity();
+    for (int port = 0; port < PORTS; port++)
+      set_conn(port, 10 + port, 1, HEAD_LAST_EGRESS, 1, 200 + port);
+    apb_write(port_addr(HEAD_LAST_EGRESS, SLOT_LIMIT), 300);
+    queues = '{1};
+    set_calendar(HEAD_LAST_EGRESS, queues);
+    for (int port = 0; port < PORTS; port++)
+      enable_port(port, 0);
+
+    reset_traffic();
+    for (int port = 0; port < PORTS; port++)
+      set_tpns(port, '{10 + port});
+    read_ingress_counts(frames_before, drops_before, aborts_before);
+    read_reg(port_addr(HEAD_LAST_EGRESS, TX_FRAMES), value);
+    sent_before = int'(value);
+    data_frames = 0;
+    for (int round = 0; round < 24; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        for (int index = 0; index <= round % 12; index++)
+          traffic[port].add_frame(KIND_DATA, 1, 2);
+        traffic[port].add_frame(KIND_DATA, FRAME_WORDS, 90);
+      end
+      data_frames += round % 12 + 2;
+    end
+    for (int port = 0; port < PORTS; port++)
+      model.ingress_window(port, $realtime, 0);
+    wait_scripts();
+    #(300.0);
+    for (int port = 0; port < PORTS; port++)
+      model.ingress_window_end(port, $realtime);
+    drain(4000.0);
+
+    read_ingress_counts(frames_after, drops_after, aborts_after);
+    read_reg(port_addr(HEAD_LAST_EGRESS, TX_FRAMES), value);
+    left = int'(value) - sent_before;
+    accepted_total = 0;
+    cut_total = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      int accepted;
+      int aborts;
+      accepted = frames_after[port] - frames_before[port];
+      aborts = aborts_after[port] - aborts_before[port];
+      accepted_total += accepted;
+      cut_total += aborts;
+      $display("bench: port %0d: %0d of %0d data frames reached the top, %0d dropped at word 0, %0d aborts",
+               port, accepted, data_frames, drops_after[port] - drops_before[port], aborts);
+      if (accepted + drops_after[port] - drops_before[port] != data_frames)
+        model.fail("HEAD_LAST", $sformatf("port %0d: RX_FRAMES rose by %0d and RX_FULL_DROPS by %0d for %0d data frames", port, accepted, drops_after[port] - drops_before[port], data_frames));
+    end
+    $display("bench: %0d frames reached the top, %0d ended with an abort, %0d whole frames left egress %0d", accepted_total, cut_total, left, HEAD_LAST_EGRESS);
+    if (left != accepted_total - cut_total || left > 24 * PORTS)
+      model.fail("HEAD_LAST", $sformatf("%0d frames reached the top and %0d ended with an abort, but %0d left egress %0d", accepted_total, cut_total, left, HEAD_LAST_EGRESS));
+    read_reg(port_addr(HEAD_LAST_EGRESS, QUEUED), value);
+    if (value[8:0] != 0)
+      model.fail("HEAD_LAST", $sformatf("egress %0d still holds %0d frames after the drain", HEAD_LAST_EGRESS, value[8:0]));
+    check_all_counters(0);
+  endtask
+
   // reopen after a line reset
   // Ports other than egress 2 fill it with +frames frames spread over +queues
   // queues (the last of them queue 255), and with +traffic=1 they carry 100G
@@ -2405,6 +2494,7 @@ module osux_tb;
       "core_reset": run_core_reset();
       "enqueue_rate": run_enqueue_rate();
       "reopen": run_reopen();
+      "head_last": run_head_last();
       "ingress_rate": begin
         run_enqueue_rate();
         next_part();

@@ -149,3 +149,16 @@ rate-sim-sdf-%:
 
 rate-sim-bad:
 	scripts/rate_sim/run_bad_inputs.sh $(SIM_TOP_NETLIST) $(SIM_PORT_NETLIST) -- $(RATE_SIM_ARGS)
+
+# the bench's run head_last with a probe bound into every port_in (outside the sign-off list and CI);
+# head-last-mutant builds the mutant drawn at port_in's next_last into u_port_in4 and must fail
+.PHONY: head-last head-last-mutant
+head-last:
+	MUTANT=0 scripts/head_last/run_head_last.sh head_last
+
+head-last-mutant:
+	@MUTANT=1 scripts/head_last/run_head_last.sh head_last; \
+	log=$${HEAD_LAST_BUILD:-build/head_last}/mutant1/bench/test=head_last.log; \
+	if grep -q "head_last_probe [^ ]*u_port_in4[^ ]*: a sixth that is not the last waited" "$$log" 2>/dev/null; then \
+	  echo "head-last-mutant: the probe failed the mutant at next_last in u_port_in4, as it must"; \
+	else echo "FAIL: no probe error at u_port_in4 in $$log"; exit 1; fi

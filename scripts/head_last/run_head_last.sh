@@ -27,6 +27,13 @@ if [ "$mutant" = 1 ]; then
     echo "FAIL: u_port_in4 was not given the mutant"
     exit 1
   fi
+  # the probe's bind names the module port_in, so the mutant's module gets a bind of its own
+  sed -n '/^bind port_in /,/^);/p' scripts/head_last/head_last_probe.sv \
+    | sed -e 's/^bind port_in /bind port_in_mutant /' > "$out/head_last_bind_mutant.sv"
+  if ! grep -q -F "bind port_in_mutant head_last_probe" "$out/head_last_bind_mutant.sv"; then
+    echo "FAIL: the probe's bind for the mutant was not made"
+    exit 1
+  fi
 fi
 
 python3 - "$out" "$mutant" << 'PY'
@@ -37,6 +44,8 @@ if mutant:
     d["files"] = [f"{out}/osux_top.sv" if f == "rtl/top/osux_top.sv" else f for f in d["files"]]
     d["files"].append(f"{out}/port_in_mutant.sv")
 d["bench"]["files"].append("scripts/head_last/head_last_probe.sv")
+if mutant:
+    d["bench"]["files"].append(f"{out}/head_last_bind_mutant.sv")
 d["bench"]["plusargs"].append("+test=head_last")
 json.dump(d, open(f"{out}/design.json", "w"), indent=2)
 PY

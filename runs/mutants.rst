@@ -309,3 +309,76 @@ Open items
   stays alive. It has not been run at gate level.
 - Ports 8 and 108, and tops 96, 102 and 103, stay alive for the reasons
   above.
+
+Survivor at port_in's next_last, after the six mends
+----------------------------------------------------
+
+``make mutants`` on the mended RTL (commit 86531b4, *Top layout with the six
+RTL mends*) left one survivor that Release 1.0 did not have::
+
+  survivor 4 (all): rtl/top/port_in.sv:347: u_port_in4.queue_head_last stuck at 1 in 'move ? queue_head_last : head_last', in the logic of u_port_in4.next_last
+
+With the mutation, every sixth that moves to the head counts as a frame's
+last sixth in that cycle. The write request then stays down while a second
+enqueue waits behind the requested one (enq_waiting), as the specification's
+Enqueue section asks only of a last sixth or an abort. In the next cycle the
+head is held, next_last reads the registered head_last, and the request goes
+up. So the mutant delays a sixth that is not the last by one core cycle, and
+only while both enqueue entries of the port are taken. The frame is still
+written whole and in order, and nothing need change at the pins; the
+question is whether that cycle is ever lost.
+
+A run that reaches the case. The bench's run ``head_last`` (outside the
+sign-off list; ``make head-last``) has all eight ports at 100G send 24 rounds
+to egress 1: one to twelve one-word data frames, each cut by the next after
+two idle port cycles, then a whole frame. The cut frames are discarded
+through egress 1's one queue engine, so its acknowledges fall behind, both
+entries of a port stay taken, and the whole frame's sixths move to the head
+meanwhile. The run counts at the pins: every data frame once (RX_FRAMES or
+RX_FULL_DROPS), an abort for every cut frame that reached the top, and every
+whole frame that reached it leaving egress 1.
+
+A probe for the case. scripts/head_last/head_last_probe.sv is bound into
+every port_in (bench only; the design is not changed). It counts the cycles
+in which a decided, accepted sixth that is neither the last nor an abort
+moves to the head while enq_waiting is high, and fails if its write request
+is not up in that cycle. ``make head-last-mutant`` builds the mutant into
+u_port_in4 alone, in a scratch copy of port_in and osux_top under
+build/head_last, binds the probe to it too, and passes only if the probe's
+error names u_port_in4 in the run's log.
+
+.. list-table:: Runs with the bench and scripts of commit b193b00 (RTL of 86531b4)
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make head-last-mutant``
+     - the run fails at 3,145 ns: ``Assertion failed in
+       osux_tb.dut.u_port_in4.u_head_last_probe: ... a sixth that is not the
+       last waited for the enqueue entries``; the target passes
+   * - the same mutant, the probe bound only to ``port_in`` (first try of
+       the script, before the mutant's module got a bind of its own)
+     - the run ``head_last`` passed at the pins; the script failed, since
+       only 7 of 8 port_in instances printed probe counts. So the pins alone
+       do not kill the mutant, even in this run
+   * - ``make head-last``
+     - passes. The probe's case is reached 555 times, 64 of them in
+       u_port_in4, and the request was up each time. Per port, 166 to 170
+       of 180 data frames reached the top and 10 to 14 were dropped at word
+       0; 1,348 reached the top, 1,214 ended with an abort and 134 whole
+       frames left egress 1
+   * - ``scripts/head_last/run_head_last.sh`` with no run named: the 12
+       runs of the sign-off list and head_last, each with the probe
+     - 13 of 13 pass. Only head_last reaches the case. Of the list's runs,
+       only mixed (47 cycles) and ingress_rate (11 cycles) take both
+       enqueue entries of a port, with 4 and 1 sixths moving then, none of
+       them one that is not the last
+
+So the sign-off list never reaches the case, and sign-off's mutant check,
+which runs that list, still lists survivor 4 (in
+the top's whole run on the layout of 86531b4, *Whole sign-off of the mended
+layouts*). Putting head_last into the list would not change that, since the
+mutant passes it at the pins; the kill needs the probe, which looks inside
+port_in and so stays in scripts/head_last, outside the bench that sign-off
+also runs on the netlists. The run and the probe together show that the
+mended RTL asks for such a sixth at once, and that the mutant does not.

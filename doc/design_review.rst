@@ -277,3 +277,58 @@ at a multiplexer output was shorter than 570.2 ps. Those phases are still
 because the modelled driver of the rate-clock inputs shortens the high phase
 before the multiplexer. That miss is open in the README and in
 ``signoff/pending`` under ``mux_netlist_sim``.
+
+Results on the layouts of the six mends
+---------------------------------------
+
+Each finding's test was run again after the six RTL mends, on the layouts
+that main builds at commit 3570088: the partition of commit 1ef29cb and the
+top of commit 86531b4 (*Whole sign-off of the mended layouts*). The bench
+runs are those of the whole runs' bench checks, which ran every bench run of
+the sign-off list with the scoreboard and the assertions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 12
+
+   * - id
+     - run
+     - result
+   * - DR-1 to DR-6, DR-12 to DR-15
+     - the bench runs of the sign-off list, 33 of 33 items of the top's
+       whole run and 10 of 10 of the partition's, which runs the same bench
+       through the top
+     - pass
+   * - DR-7
+     - ``make model`` at 86531b4: both models pass and every planted fault
+       is caught; the queue model still describes the engine of Release 1.0,
+       one operation at a time, not the mended engine
+     - pass, on the old engine
+   * - DR-8
+     - CI step ``early-top`` on a clean clone of commit 6615329, and the
+       constrained check of the top's whole run
+     - pass (CI step); the top's constrained check had not ended
+   * - DR-9, DR-10
+     - ``make check``: 14 of 14, the partition at 63.3% placed and 67.4%
+       routed against 68%
+     - pass
+   * - DR-11, DR-16
+     - ir, slack, crossings and the audits of both whole runs
+     - pass at the partition; at the top ir, slack and crossings
+       pass, and the audits had not ended
+   * - DR-17
+     - ``make flat-clock`` and the layout flow's final clock report: the
+       SRAM clock pins arrive at 348.3 to 394.5 ps against the registers'
+       338.8 to 397.1 ps at SS, 275.7 to 313.1 ps against 267.2 to
+       318.3 ps at TT, and 236.9 to 274.8 ps against 230.1 to 279.2 ps at
+       FF, all within. Skew across the hierarchy is 61.2 ps against 120 ps
+     - pass
+   * - DR-18
+     - structure check of both whole runs; ``make scan-sim``: 4 of 4 chains
+       in the partition and 40 of 40 at the top shift as expected
+     - pass
+
+DR-13's case was again not seen in the netlist rate switch at SS, TT and FF
+on the layout of 86531b4, now with four core resets while the ports run at
+10G; the shortest phase at a multiplexer output was 570.0 ps, short of
+572 ps as before (``mux_netlist_sim`` in ``signoff/pending``).

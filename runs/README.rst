@@ -459,3 +459,23 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 27,623
      - top-layout-mends
+   * - rebuild of both layouts at commit 3570088 on a new machine (same routed DEF files), partition's whole sign-off with ``--record``
+     - partition
+     - SIGNOFF PASS, 27 checks (1 h 48 min); 6.76 mW
+     - +69.8 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - \-
+     - 0
+     - 4,132 (sign-off)
+     - signoff-mends
+   * - top's whole sign-off with ``--record`` on the layout of 86531b4, rebuilt at 3570088
+     - top
+     - 22 checks passed and none failed when this row was written; the timing audits, routing and project checks still running; ir 1.96% VDD, 1.71% VSS
+     - +7.2 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 29
+     - 0 (router); drc passed
+     - 27,623 (flow)
+     - signoff-mends

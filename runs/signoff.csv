@@ -1,4 +1,5 @@
 name,figure,value
+osux_port,bench_core_reset_access_margin_ns,30.4
 osux_port,bench_isolated_latency_max_ns,61.96
 osux_port,bench_isolated_latency_min_ns,52.8
 osux_port,bench_port_cycles_per_frame,12
@@ -12,7 +13,7 @@ osux_port,exceptions,25
 osux_port,hold_slack_ns,0.004601
 osux_port,max_delays_ns,8.7407
 osux_port,period_ns,0.7407
-osux_port,power_mw,6.90558
+osux_port,power_mw,6.75858
 osux_port,setup_slack_ns,0.069825
 osux_port,synth_cells,14872
 osux_port,timed_endpoints,57911

@@ -1,0 +1,205 @@
+Whole sign-off of the mended layouts
+====================================
+
+The six RTL mends after Release 1.0 (*Top layout with the six RTL mends*)
+were signed off at both levels on the layouts that main builds: the
+partition of commit 1ef29cb, whose netlist the mends left unchanged, and the
+top of commit 86531b4. This record holds those runs and the own checks made
+on the same build.
+
+Build
+-----
+
+A first pair of whole runs was started on an earlier build of these layouts
+and was ended, before either reached a verdict, when that machine stopped.
+Nothing from those runs is used here. On a new machine, with build/ empty,
+main was built from its committed files, synthesis and layout at commit
+3e62758 and the sign-off runs at commit 3570088, which changed only the bench
+(the run head_last, outside the sign-off list) and the Makefile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - result
+   * - synthesis
+     - ``make -j 2 synth SYNTH_THREADS=4``
+     - partition netlist MD5 af6b2ea2, top netlist MD5 d4b598c3, both the
+       netlists of 86531b4
+   * - partition layout
+     - ``make -j 2 pnr-routed-osux_port PNR_THREADS=4 PNR_TIMING_THREADS=1``
+     - routed DEF MD5 e636d78f, the layout of commit 1ef29cb
+   * - top layout
+     - ``make -j 2 pnr-routed-osux_top PNR_THREADS=8 PNR_TIMING_THREADS=1``
+     - routed DEF MD5 98473004, the layout of commit 86531b4; 207,581
+       cells, 0 router violations after detailed routing
+
+So every figure below belongs to the layouts named in the README, and the
+flow repeats them exactly at these thread counts. The GDS files carry the
+time of their writing and so differ from earlier builds by those bytes.
+
+Sign-off
+--------
+
+Both levels were run side by side on this build, each as a whole run with
+``--record``, which writes the run's figures to runs/signoff.csv in place of
+comparing them (the record check is then not applicable):
+``signoff run -j 4 --record signoff/osux_port.toml`` and ``signoff run -j 8
+--record signoff/osux_top.toml``.
+
+The partition's run ended after 1 h 48 min with::
+
+  SIGNOFF PASS osux_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its checks, in the order they ended::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  N/A   macros       the layout holds no macro
+  PASS  placement    4 of 4 items passed, 12 s
+  PASS  size         2 of 2 items passed, 21 s
+  PASS  structure    6 of 6 items passed, 22 s
+  PASS  design       14 of 14 items passed, 32 s
+  PASS  lvs          7 of 7 items passed, 59 s
+  PASS  grid         7 of 7 items passed, 61 s
+  PASS  equiv        5 of 5 items passed, 200 s
+  PASS  crossings    10 of 10 items passed, 211 s
+  PASS  parasitics   3 of 3 items passed, 390 s
+  PASS  electrical   19 of 19 items passed, 390 s
+  PASS  corners      14 of 14 items passed, 390 s
+  PASS  slack        51 of 51 items passed, 391 s
+  PASS  routing      6 of 6 items passed, 4819 s
+  PASS  coverage     3 of 3 items passed, 5001 s
+  PASS  exceptions   3 of 3 items passed, 5090 s
+  PASS  clocks       21 of 21 items passed, 5091 s
+  PASS  constrained  26 of 26 items passed, 5091 s
+  PASS  sdc          30 of 30 items passed, 5092 s
+  PASS  power        4 of 4 items passed, 5906 s
+  PASS  rtl          6 of 6 items passed, 5952 s
+  PASS  ir           2 of 2 items passed, 5964 s
+  PASS  bench        10 of 10 items passed, 6007 s
+  PASS  drc          3 of 3 items passed, 6276 s
+  PASS  gatesim      12 of 12 items passed, 6299 s
+  PASS  mutants      2 of 2 items passed, 6469 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+
+Its figures: setup +69.8 ps at SS and hold +4.6 ps at FF
+(``setup_slack_ns=0.069825 hold_slack_ns=0.004601``), 6.7586 mW, and the
+bench's new figure ``bench_core_reset_access_margin_ns=30.4``. The two
+figures that the earlier run's record check had found changed (*Top layout
+with the six RTL mends*, section Not run on this layout) are now written:
+power 6.7586 mW in place of 6.9056 mW, and the new core-reset margin. The
+mutant check's survivors are Release 1.0's ports 8 and 108 (*Mutant
+survivors and top coverage*)::
+
+  survivor 8 (all): rtl/common/reset_sync.sv:15: u_resets.u_core_rst_sync.stage1_q stuck at 1
+  survivor 108 (control): rtl/port/ig_pack.sv:67: '~flush_first' stuck at 1, in the logic of u_ig_pack.send_abort
+
+The top's run had not ended when this record was written. It had passed
+these checks, in the order they ended, and failed none::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 82 s
+  PASS  size         2 of 2 items passed, 84 s
+  PASS  structure    7 of 7 items passed, 133 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  equiv        6 of 6 items passed, 955 s
+  PASS  bench        33 of 33 items passed, 1829 s
+  PASS  rtl          6 of 6 items passed, 2690 s
+  PASS  coverage     3 of 3 items passed, 3015 s
+  PASS  crossings    13 of 13 items passed, 3202 s
+  PASS  gatesim      24 of 24 items passed, 3352 s
+  PASS  placement    4 of 4 items passed, 3422 s
+  PASS  mutants      2 of 2 items passed, 3818 s
+  PASS  drc          3 of 3 items passed, 5370 s
+  PASS  grid         7 of 7 items passed, 7341 s
+  PASS  power        20 of 20 items passed, 8363 s
+  PASS  ir           2 of 2 items passed, 9357 s
+  PASS  lvs          7 of 7 items passed, 9537 s
+  PASS  macros       15 of 15 items passed, 9546 s
+  PASS  electrical   19 of 19 items passed, 10589 s
+  PASS  parasitics   3 of 3 items passed, 10592 s
+  PASS  slack        60 of 60 items passed, 10600 s
+  PASS  corners      14 of 14 items passed, 10602 s
+
+From its timing reports: setup +7.2 ps at SS in otu4 (+10.9 ps in otu2),
+hold +5.1 ps at FF, the same as the earlier ``--only slack,electrical`` run
+on this layout. Static drop 1.96% on VDD (13.7 mV) and 1.71% on VSS
+(12.0 mV). Its timing audits (exceptions, clocks, constrained, sdc), which
+run one mode at a time, its routing check and the project checks (levels,
+goals, record) were still to come.
+
+
+Own checks on the same build
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make equiv-routed``
+     - the top's units, 39 of 39, and its shell proved against the RTL; the
+       routed top proved against that netlist (86 s); the routed partition
+       proved against its RTL (6 s)
+   * - ``make flat-timing``
+     - met in every mode and corner: setup +2.9 ps at SS inside the top,
+       +33.5 ps across the partition edges, +76.1 ps inside the partitions;
+       hold +5.1 ps at FF inside the top, +7.4 ps across, +9.3 ps inside
+   * - ``make flat-clock``
+     - clock tree check passed. core_clk over the whole hierarchy at SS:
+       insertion 335.9 to 397.1 ps (limit 650), skew 61.2 ps (limit 120);
+       at FF 224.9 to 279.2 ps, skew 54.3 ps. In each partition, core_clk
+       at most 154.3 ps with skew at most 13.4 ps (limits 200 and 40), and
+       port_clk at most 136.1 ps with skew at most 13.8 ps (limits 380 and
+       60); 84 of 84 judged rows met
+   * - DR-17's criterion (flow's final clock report and ``make flat-clock``)
+     - met: the SRAM clock pins arrive within the top registers' range at
+       every corner, 348.3 to 394.5 ps against 338.8 to 397.1 ps at SS,
+       275.7 to 313.1 against 267.2 to 318.3 at TT and 236.9 to 274.8
+       against 230.1 to 279.2 at FF
+   * - ``make scan-sim``
+     - the partition's 4 chains (3,299 shift cycles) and the top's 40
+       chains (4,549 shift cycles) follow as expected
+   * - ``make check``
+     - 14 of 14 floorplan and scan targets pass at both levels
+   * - ``make views`` and ``make views-check``
+     - the views of both levels written (``make views``); the read-back
+       against the whole runs' figures waits for the top's report
+   * - ``make vt-share xcheck-port xcheck-top``
+     - SLVT is 2.3% of the synthesized partition's cells and 2.4% of the
+       top's (limit 35%). Four-state reset: the partition's RTL and netlist
+       runs (two seeds each) and the top's RTL, mixed and netlist runs (two
+       seeds each) pass with no unknown sample, and each level's bad RTL
+       and bad netlist fail, as they must
+   * - ``make head-last`` and ``make head-last-mutant``
+     - the probe run for the mutant survivor at port_in's next_last; see
+       *Mutant survivors and top coverage*, section Survivor at port_in's
+       next_last, after the six mends
+
+CI
+--
+
+``make ci`` on a clean clone of commit 6615329 (the sources, bench and flow
+of these runs, with the Makefile's probe targets and the mutant record), run
+with an empty HOME beside the top's whole run: all 14 steps passed in 68
+minutes (``CI took 68 min``, ``14 passed, 0 failed``). Its routed DEF files
+are those above (MD5 e636d78f and 98473004), built at 3 layout threads; its
+equivalence steps proved the routed netlists again, and its bad inputs were
+11 caught, 0 missed. The longest steps were mutants (2,301 s), early-top
+(2,012 s), coverage (1,965 s), top-route (1,955 s) and bench (1,911 s).
+
+Not run on these layouts
+------------------------
+
+- The netlist rate switch (``make rate-sim-sdf``) was not run again: its
+  figures in *Top layout with the six RTL mends* come from the same routed
+  DEF files, and its phases still miss (README, Open).

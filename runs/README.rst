@@ -471,7 +471,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - signoff-mends
    * - top's whole sign-off with ``--record`` on the layout of 86531b4, rebuilt at 3570088
      - top
-     - 22 checks passed and none failed when this row was written; the timing audits, routing and project checks still running; ir 1.96% VDD, 1.71% VSS
+     - SIGNOFF PASS, 29 checks (6 h 11 min); ir 1.96% VDD, 1.71% VSS at 449.4 mW
      - +7.2 (sign-off, SS)
      - 0
      - +5.1 (sign-off, FF)

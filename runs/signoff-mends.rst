@@ -101,8 +101,11 @@ survivors and top coverage*)::
   survivor 8 (all): rtl/common/reset_sync.sv:15: u_resets.u_core_rst_sync.stage1_q stuck at 1
   survivor 108 (control): rtl/port/ig_pack.sv:67: '~flush_first' stuck at 1, in the logic of u_ig_pack.send_abort
 
-The top's run had not ended when this record was written. It had passed
-these checks, in the order they ended, and failed none::
+The top's run ended after 6 h 11 min with::
+
+  SIGNOFF PASS osux_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its checks, in the order they ended::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
@@ -129,13 +132,25 @@ these checks, in the order they ended, and failed none::
   PASS  parasitics   3 of 3 items passed, 10592 s
   PASS  slack        60 of 60 items passed, 10600 s
   PASS  corners      14 of 14 items passed, 10602 s
+  PASS  exceptions   3 of 3 items passed, 21468 s
+  PASS  clocks       15 of 15 items passed, 21469 s
+  PASS  constrained  26 of 26 items passed, 21471 s
+  PASS  sdc          47 of 47 items passed, 21472 s
+  PASS  routing      6 of 6 items passed, 22272 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
 
-From its timing reports: setup +7.2 ps at SS in otu4 (+10.9 ps in otu2),
-hold +5.1 ps at FF, the same as the earlier ``--only slack,electrical`` run
-on this layout. Static drop 1.96% on VDD (13.7 mV) and 1.71% on VSS
-(12.0 mV). Its timing audits (exceptions, clocks, constrained, sdc), which
-run one mode at a time, its routing check and the project checks (levels,
-goals, record) were still to come.
+From its figures and timing reports: setup +7.2 ps at SS in otu4 (+10.9 ps
+in otu2), hold +5.1 ps at FF, the same as the earlier ``--only
+slack,electrical`` run on this layout; static drop 1.96% on VDD (13.7 mV)
+and 1.71% on VSS (12.0 mV) at 449.4 mW. As in the fourth whole run, the timing
+audits (exceptions, clocks, constrained, sdc) ran one mode at a time, about
+an hour each, and set the run's length. The mutant check's survivors are 4,
+97 and 104, as in the earlier ``make mutants`` run (*Top layout with the six
+RTL mends*); survivor 4 has its own run and probe (*Mutant survivors and top
+coverage*, section Survivor at port_in's next_last, after the six mends).
 
 
 Own checks on the same build
@@ -172,8 +187,9 @@ Own checks on the same build
    * - ``make check``
      - 14 of 14 floorplan and scan targets pass at both levels
    * - ``make views`` and ``make views-check``
-     - the views of both levels written (``make views``); the read-back
-       against the whole runs' figures waits for the top's report
+     - the views of both levels written; read back, 36 of 36 figures within
+       0.5 ps of the two whole runs (scripts/views/reference.tsv written
+       from their reports by scripts/views/reference.py)
    * - ``make vt-share xcheck-port xcheck-top``
      - SLVT is 2.3% of the synthesized partition's cells and 2.4% of the
        top's (limit 35%). Four-state reset: the partition's RTL and netlist

@@ -470,7 +470,7 @@ this one lowered the drop most; see *Static IR drop at the top: clock gates and 
 M5 straps (5.4 um) and M7 straps at 5.4 um both left violations beside the
 straps that the router could not clear. Full-width via stacks under the
 0.408 um straps took M3 tracks between the bank row groups, so the stacks
-from M2 to M5 have at most two columns of cuts. runs/top-ir-grid.rst gives
+from M2 to M5 have at most two columns of cuts. *Static IR drop at the top: clock gates and a grid sized for the current* gives
 the share of each layer and the figures of each grid.
 
 The grid's macro halo (2.16 um) cuts the rows and the core grid around each

@@ -47,7 +47,7 @@ asserted 10G reset, so ENA moves just after a rising edge, while the latch
 is closed. The 16 enable flops lose their asynchronous clear, and no flop is
 added. The ICG, the OR and the scan multiplexer on the clock path are the
 same cells as before, so the change does not touch what the duty-cycle
-record (runs/port-clock-duty.rst) measures. Only the flops behind ENA changed, from ``DFFASRHQNx1`` to
+record (*Duty cycle of the port clocks at the top*) measures. Only the flops behind ENA changed, from ``DFFASRHQNx1`` to
 ``DFFHQNx1``.
 
 Zero-delay simulation cannot show the runt, because the RTL latch model

@@ -2,8 +2,8 @@ Partition utilization after routing
 ===================================
 
 The partition's core is sized so that the routed cells fill 68% of it
-(``doc/floorplan.rst``, section *Size*). The layout of commit e1648f9 routed
-to 68.5%, after the scan skew mode of runs/scan-skew.rst added hold repair on
+(*Hutch-OSUX floorplan*, section *Size*). The layout of commit e1648f9 routed
+to 68.5%, after the scan skew mode of *Scan hold between the partition's two clock pins* added hold repair on
 the paths between the partition's two clock pins. This record finds where
 the cells grew between the scan netlist and the routed layout and takes the
 partition back under 68% in its own flow, with the outline unchanged.

@@ -1,7 +1,7 @@
 Scan hold between the partition's two clock pins
 =================================================
 
-Flat timing of the routed top (runs/flat-timing.rst, section *Routed top on
+Flat timing of the routed top (*Flat timing of both levels*, section *Routed top on
 the merged RTL*) missed hold in scan mode at FF inside the partitions, and
 the miss was the one open item of flat timing. This record follows it from
 the rebuilt layout of commit d258b3b to the fix of commit e1648f9.

@@ -129,5 +129,5 @@ commit f100b15 with the same structure and the same flow steps, and checked
 there: the bench on the RTL (10 of 10), the synthesized and routed top's
 equivalence, sign-off's structure and crossings checks, scan shift through
 every chain, flat timing and the clock trees across the hierarchy
-(runs/top-ir-grid.rst, runs/flat-timing.rst). The gate-level bench was not run
+(*Static IR drop at the top: clock gates and a grid sized for the current*, *Flat timing of both levels*). The gate-level bench was not run
 on the gated layout.

@@ -5,7 +5,7 @@ The routed top of commit e1648f9 carries 11,586 hold buffers, 3,294 from the
 repair after the clock tree and 8,292 from the repair on the global routes,
 and the ECO stage adds none. This record sorts them by the paths they pad and
 measures whether ordering the scan chains by clock leaf after the tree pays
-at the top, as it did in the partition (runs/port-utilization.rst).
+at the top, as it did in the partition (*Partition utilization after routing*).
 
 Classes
 -------
@@ -39,7 +39,7 @@ back through buffers, inverters and clock gates (``clock_root`` in
 pins (``rx_*``, ``tx_*``) and ``core_clk`` for the rest.
 
 RECORD below stands for the build of record of e1648f9 (the folder that
-``make synth pnr`` filled, see runs/scan-skew.rst), which these runs only
+``make synth pnr`` filled, see *Scan hold between the partition's two clock pins*), which these runs only
 read. The classes come from its stages by
 ``make hold-buffers-osux_top HOLD_FROM=RECORD/pnr HOLD_STAGE=<stage>``,
 a few seconds a stage. The buffers added on the global routes are those of

@@ -3,7 +3,7 @@ Static IR drop at the top: clock gates and a grid sized for the current
 
 The top's whole run on the layout of commit e1648f9 missed the static drop
 limit by far: 18.3% on VDD and 14.3% on VSS against 2.4%, at the bank SRAMs
-(runs/top-signoff-second.rst). The power check gave 936 mW, 474 mW of it in
+(*Top, second sign-off pass*). The power check gave 936 mW, 474 mW of it in
 the 64 bank macros, because the macros' Liberty charges 1.345 pJ on every
 clock-pin edge and the wrappers clocked them freely. The ir check adds
 ``power.macro_mw`` (2 mW a 128x64, 1 mW a 256x32) to each macro's own power.
@@ -25,7 +25,7 @@ Gates alone
 -----------
 
 The SRAM wrappers clock each macro port only in the cycles that use it
-(doc/plan.rst, Memories). On the committed grid the gated top routed with one
+(*Hutch-OSUX specification*, section Memories). On the committed grid the gated top routed with one
 track of overflow and no router violation, and ``signoff run
 signoff/osux_top.toml --only power,ir -j 4`` on that layout (commit f100b15
 for the design, the grid of commit 36706cf) gave:
@@ -158,7 +158,7 @@ Estimates at the clock-tree stage of the gated layout (worst of the die):
      - 2.45 / 2.42%
 
 M5 at 5.4 um had left hundreds of end-of-line violations beside the straps in
-earlier trials (runs/sram-clock-gates.rst), so the core M5 straps were made
+earlier trials (*SRAM clock gates*), so the core M5 straps were made
 wider instead. Full-width via stacks under 0.408 um straps took M3 tracks
 (22 tracks of overflow at the global routes, on M3 between the bank row
 groups); two columns of cuts left 9 tracks on M4 and M2, which detailed

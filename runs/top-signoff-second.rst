@@ -1,7 +1,7 @@
 Top, second sign-off pass
 =========================
 
-The first whole run of the top (runs/top-signoff-first.rst) stopped at its
+The first whole run of the top (*Top, first whole sign-off run*) stopped at its
 time-out before the layout checks reported. This pass ran them in groups
 first, each with its own ``--out``, and then the whole run.
 
@@ -10,7 +10,7 @@ Partial runs on the rebuilt layout of commit d258b3b
 
 Started side by side on the rebuilt top (the same DEF as the layout of
 commit d04ce61), each beside the partition's whole run and the layout work
-of runs/scan-skew.rst:
+of *Scan hold between the partition's two clock pins*:
 
 .. code-block:: text
 

@@ -9,7 +9,7 @@ source $flow_dir/common/clock.tcl
 # missed setup by 34 ps on a trial layout). The trees' buffers therefore join the fence.
 # A row that ends at a macro's halo is fed from one side only, and the large buffers of the core
 # clock tree draw their current every cycle: on trial layouts the static drop's worst points were
-# such buffers within 3 um of an SRAM (runs/top-ir-grid.rst, Sixth grid). Each such buffer within
+# such buffers within 3 um of an SRAM (*Static IR drop at the top: clock gates and a grid sized for the current*, section Sixth grid). Each such buffer within
 # margin of an SRAM is moved out to margin from it, across the nearer edge, before legalization.
 proc keep_clock_buffers_off_macro_edges {masters margin} {
   set block [ord::get_db_block]

@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The grid's halo also cuts the core grid: with the halo on every side, the rails of a row ended
 # 2.16 um from the macro, and where a core M5 strap fell inside that band it was removed, so the rail
 # end beside the macro was fed from one side only, up to a strap pitch away (the static drop's worst
-# places, runs/top-ir-grid.rst). On a macro's open side (sram_open_side) the floorplan lets the rows
+# places, *Static IR drop at the top: clock gates and a grid sized for the current*). On a macro's open side (sram_open_side) the floorplan lets the rows
 # reach to sram_open_halo from the macro, and this grid keeps the core grid up to the same line, so a
 # core strap in that band now crosses the rails. The pin side keeps the full halo, so that the via
 # stacks leave the pins' M4 access free. Both only with edge_fixes (settings.tcl).

@@ -59,7 +59,7 @@ set thick_layer_rc {M8 8.4e-3 M9 8.9e-3}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 2.16
-# The layout changes of the seventh static-drop attempt (runs/top-ir-grid.rst, sections Sixth grid and
+# The layout changes of the seventh static-drop attempt (*Static IR drop at the top: clock gates and a grid sized for the current*, sections Sixth grid and
 # Seventh attempt): rows and the core grid kept to sram_open_halo from the SRAM sides without pins, the
 # rate clocks' tree buffers in the multiplexers' fence, the core clock tree's buffers kept two halos
 # from the SRAMs, and the ECO stage's scan-input bound. They are on; PNR_EDGE_FIXES=0 in the

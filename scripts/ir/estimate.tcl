@@ -1,7 +1,7 @@
 # Static IR drop of a level's layout by the flow's own grid analyzer: an estimate to compare power
 # grids between sign-off runs, not a check. Cell power is the static timer's, at TT in mode otu4 with
 # its default activities, so the figures differ from sign-off's, which runs the bench's workload
-# (runs/top-signoff-second.rst gives the ratio). With IR_GRID set, the supply wires are taken off and
+# (*Top, second sign-off pass* gives the ratio). With IR_GRID set, the supply wires are taken off and
 # that grid script (the body of a pdn stage: global connections, grids, stripes, connects, pdngen) is
 # built in their place, over whatever signal wires the layout has, since only the supply nets count.
 source [file join [file dirname [info script]] .. .. flow common setup.tcl]

@@ -151,6 +151,16 @@ rate-sim-bad:
 	scripts/rate_sim/run_bad_inputs.sh $(SIM_TOP_NETLIST) $(SIM_PORT_NETLIST) -- $(RATE_SIM_ARGS)
 
 # the bench's run head_last with a probe bound into every port_in (outside the sign-off list and CI);
+# the bench's list runs in the four-state simulator with the RTL assertions on, outside CI:
+# four-state runs the committed bench, and fails while two of its runs leave calendars
+# unwritten; four-state-calendar runs a copy that writes them as the interface asks
+.PHONY: four-state four-state-calendar
+four-state:
+	FOUR_STATE_CALENDAR=0 scripts/four_state/run_list.sh
+
+four-state-calendar:
+	FOUR_STATE_CALENDAR=1 scripts/four_state/run_list.sh
+
 # head-last-mutant builds the mutant drawn at port_in's next_last into u_port_in4 and must fail
 .PHONY: head-last head-last-mutant
 head-last:

@@ -28,7 +28,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - 2,525 to 3,126
-     - synth-first
+     - *First synthesis*
    * - first synthesis
      - top
      - synthesis
@@ -38,7 +38,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - 13,014
-     - synth-first
+     - *First synthesis*
    * - first placement, 1.92:1 die
      - top
      - detailed placement
@@ -48,7 +48,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - \-
-     - top-floorplan
+     - *Top floorplan at 3:2*
    * - queue_state macros moved to mid-row
      - top
      - detailed placement
@@ -58,7 +58,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - \-
-     - top-floorplan
+     - *Top floorplan at 3:2*
    * - 3:2 die, pclk chain of its own
      - top
      - detailed placement
@@ -68,7 +68,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - \-
-     - top-floorplan, top-scan-chains
+     - *Top floorplan at 3:2*, *Top scan chains by clock tree*
    * - first routed partition
      - partition
      - GDS
@@ -78,7 +78,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 0 (router)
      - 4,115
-     - port-signoff-first
+     - *Partition, first routed sign-off groups*
    * - repair over otu4 and scan at SS and FF
      - partition
      - GDS
@@ -88,7 +88,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 0 (router)
      - 4,116
-     - port-signoff-first, port-clock-tree
+     - *Partition, first routed sign-off groups*, *Partition clock tree*
    * - whole sign-off, first
      - partition
      - sign-off
@@ -98,7 +98,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - GDS older than the layout
      - 4,116
-     - port-signoff-whole
+     - *Partition, first whole sign-off run*
    * - whole sign-off, second
      - partition
      - SIGNOFF PASS
@@ -108,7 +108,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 0
      - 4,116
-     - port-signoff-whole
+     - *Partition, first whole sign-off run*
    * - clock tree built
      - top
      - clock tree
@@ -128,7 +128,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 125
      - 277
      - \-
-     - top-global-route, top-clock-tree
+     - *Top global route*, *Top clock tree and the SRAM clock pins*
    * - top routed clean, first netlist
      - top
      - ECO and GDS
@@ -138,7 +138,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 0
      - \-
-     - top-route-clean
+     - *Top routed clean*
    * - timing fixes of the queue engine, allocator and port_in merged
      - top
      - detailed placement
@@ -158,7 +158,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 1
      - 0 (router)
      - \-
-     - top-signoff-first
+     - *Top, first whole sign-off run*
    * - layouts of d258b3b rebuilt on a new machine
      - both
      - GDS
@@ -168,7 +168,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 1
      - 0 (router)
      - 4,140 (partition)
-     - scan-skew
+     - *Scan hold between the partition's two clock pins*
    * - partition holds scan hold with its pins 60 ps apart; top repairs otu2 (e1648f9)
      - both
      - GDS
@@ -178,7 +178,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 0 (router)
      - 4,218 (partition, 68.5%)
-     - scan-skew
+     - *Scan hold between the partition's two clock pins*
    * - whole sign-off, third, on e1648f9
      - partition
      - SIGNOFF PASS
@@ -188,7 +188,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 0
      - 4,194
-     - scan-skew
+     - *Scan hold between the partition's two clock pins*
    * - top sign-off on e1648f9 (whole run and --only runs on the same layout)
      - top
      - sign-off
@@ -198,7 +198,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 0 (drc and routing passed)
      - 26,111
-     - top-signoff-second
+     - *Top, second sign-off pass*
    * - whole sign-off of the top on the layout of e1648f9 (commit b552eb1), recorded
      - top
      - SIGNOFF OPEN (ir)
@@ -208,17 +208,17 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 0 (drc and routing passed)
      - 26,111
-     - top-signoff-second
+     - *Top, second sign-off pass*
    * - hand-off views of the e1648f9 layouts, read back in a fresh timing session
      - both
-     - views
+     - *Hand-off views and their read-back*
      - +34.2 (top, otu4 at SS), +77.2 (partition); equal to sign-off's within 0.0005 ps
      - 0
      - +5.7 (top, scan), +5.4 (partition); equal to sign-off's
      - \-
      - \-
      - \-
-     - views
+     - *Hand-off views and their read-back*
    * - SRAM clock gates on a side branch (1c6e5be), three grids
      - top
      - detailed route; GDS not written
@@ -228,7 +228,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 1 (committed grid); 2 (denser grids)
      - 0 (router, committed grid); 513 and 558 (denser grids)
      - 26,143
-     - sram-clock-gates
+     - *SRAM clock gates*
    * - delay cells in the partition's hold repair, chains ordered by clock leaf after the tree
      - partition
      - GDS; sign-off groups placement, routing, layout and timing passed
@@ -238,7 +238,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 0 (router)
      - 4,156 (67.4%)
-     - port-utilization
+     - *Partition utilization after routing*
    * - scan chains ordered by clock leaf after the tree, trial on a copy of the top's placement
      - top
      - global route
@@ -248,7 +248,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0 (1 without)
      - \-
      - 25,769 (26,111 without)
-     - top-hold-classes
+     - *Hold buffers of the top by path class*
    * - SRAM clock gates on main, committed grid (f100b15)
      - top
      - GDS; sign-off power and ir
@@ -258,7 +258,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 1
      - 0 (router)
      - 26,143
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - grid c7 with the rate-clock chains resized (trial)
      - top
      - detailed route
@@ -268,7 +268,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 9
      - 0 (router, overflow allowed for the trial)
      - 26,508
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - keep-out obstructed on every layer, grid c8 (1ef29cb)
      - top
      - detailed route (trial)
@@ -278,7 +278,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 46
      - 178 (router)
      - 26,479
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - grid c8 (M7 at 5.4 um), chains ordered by leaf
      - top
      - ECO stage stopped (extraction refuses shorts)
@@ -288,7 +288,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 31
      - 65 after detailed routing, 51 after routing the 50 nets again
      - 26,557
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - grid c7, chains resized and ordered by leaf, ECO hold patch at 2 ps (7283d37)
      - top
      - GDS
@@ -298,7 +298,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 19
      - 0 (router)
      - 26,462
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - SRAM straps 0.408 um (7d49da9)
      - top
      - GDS; sign-off power and ir
@@ -308,7 +308,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 24
      - 35 after detailed routing, 0 after the ECO stage
      - 26,585 (global route)
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - core M6 straps 0.416 um, scan_mode tree repair in the ECO stage (d6b3cd5)
      - top
      - GDS; sign-off whole run
@@ -318,7 +318,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 39
      - 0 after detailed routing, 0 after the ECO stage
      - 26,046
-     - top-ir-grid, top-held-slew, top-signoff-third
+     - *Static IR drop at the top: clock gates and a grid sized for the current*, *Slew on the scan_mode tree at the top*, *Third whole sign-off run of the top*
    * - core M5 straps at offset 1.8 um, ECO reroute rounds (trial, 2142b52, not on main)
      - top
      - GDS; sign-off power and ir (2.47% VDD, 2.90% VSS)
@@ -328,7 +328,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 27
      - 546 after detailed routing, 0 after two reroute rounds
      - 26,187
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - rebuild of d6b3cd5's layouts at commit 35edd29 on a new machine, and CI on a clean clone
      - both
      - GDS; sign-off of the checks that the third whole run had not reported; partition whole run
@@ -338,7 +338,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 39
      - 0 (router), drc passed in the third whole run
      - 26,046
-     - top-signoff-third
+     - *Third whole sign-off run of the top*
    * - rows and core grid kept to 0.54 um on the SRAMs' open sides (trial, ir6, 903a242, not on main)
      - top
      - GDS; sign-off power and ir (2.72% VDD, 2.78% VSS)
@@ -348,7 +348,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 34
      - 6 after detailed routing, 0 after one reroute round
      - 26,535
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - the same with the rate clocks' tree buffers in the multiplexers' fence (trial, ir6b, 78218be, not on main)
      - top
      - GDS; sign-off power and ir (2.36% VDD, 3.21% VSS); flat timing -33.9 across (scan_in[38] into u_port7)
@@ -358,7 +358,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 21
      - 382 after detailed routing, 0 after one reroute round
      - 26,391
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - the same with the ECO stage's scan-input bound (trial, ir6c, 1c6f5ee, not on main)
      - top
      - GDS (ECO stage only); flat timing +50.8 across
@@ -368,7 +368,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 21
      - 0 after one reroute round
      - 26,391
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - core clock tree buffers kept two halos from the SRAMs, on the sixth attempt (trial, ir6d, d86e7b7; on main from b6d11d0, the same DEF)
      - top
      - GDS; sign-off power and ir (2.08% VDD, 1.97% VSS: passes), placement, grid, lvs, macros and routing pass; flat timing met (+13.7, +76.3 across)
@@ -378,7 +378,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 21
      - 3 after detailed routing, 0 after one reroute round
      - 26,127
-     - top-ir-grid
+     - *Static IR drop at the top: clock gates and a grid sized for the current*
    * - fourth whole sign-off run of the top, on the layout that main builds from b6d11d0 (the seventh attempt's, same DEF)
      - top
      - SIGNOFF PASS, 29 checks (5 h 46 min): ir 2.08% VDD, 1.97% VSS at 449.3 mW; views read back 36 of 36
@@ -388,7 +388,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 21
      - 0
      - 26,127
-     - top-signoff-fourth
+     - *Fourth whole sign-off run of the top*
    * - slot allocator answers every request in its cycle, with one egress holding 300 slots under six 100G streams
      - top
      - RTL bench, 11 of 11 runs; synthesis
@@ -398,7 +398,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - 15,442 (synthesis)
-     - slot-allocator-pointer
+     - *Slot allocator pointer*
    * - APB access and 10G gate enable at a core reset, bench run core_reset (RTL and synthesis only, not laid out)
      - top
      - synthesis; bench list passes
@@ -408,7 +408,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - 15,415
-     - apb-and-gate-reset
+     - *APB completion and the 10G clock gate at a core reset*
    * - queue engine with overlapped enqueues (enqueue rate), on the Release 1.0 RTL otherwise
      - top
      - synthesis; eleven bench runs pass
@@ -418,7 +418,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - 16,190
-     - enqueue-rate
+     - *Enqueue rate of the queue engines*
    * - queue engine with writes kept beside dequeues (enqueue rate)
      - top
      - synthesis; eleven bench runs pass
@@ -428,7 +428,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - 16,309
-     - enqueue-rate
+     - *Enqueue rate of the queue engines*
    * - reopen time after a line reset, 340 frames in 256 queues (bench run reopen)
      - top
      - RTL simulation; 2,050 core cycles from the release
@@ -438,7 +438,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - \-
-     - enqueue-rate
+     - *Enqueue rate of the queue engines*
    * - egress read arbitration round robin, next sixth asked in the grant cycle, crossing depth limited to 12 and 13 (RTL only)
      - top
      - RTL simulation (read_rate, 180 sets at depth 13 and loaded sets at depths 7 to 13); synthesis
@@ -448,7 +448,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - \-
      - 15,322 (own cells)
-     - egress-read-rate
+     - *Egress read rate and crossing depth*
    * - top laid out again with the six RTL mends (86531b4); partition netlist and layout unchanged
      - top
      - routed and extracted in the flow; bench, flat timing and rate switch run; whole sign-off not yet run
@@ -458,7 +458,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - 29
      - 0
      - 27,623
-     - top-layout-mends
+     - *Top layout with the six RTL mends*
    * - rebuild of both layouts at commit 3570088 on a new machine (same routed DEF files), partition's whole sign-off with ``--record``
      - partition
      - SIGNOFF PASS, 27 checks (1 h 48 min); 6.76 mW
@@ -468,7 +468,7 @@ stage. The records beside this file give the paths, causes and fixes.
      - \-
      - 0
      - 4,132 (sign-off)
-     - signoff-mends
+     - *Whole sign-off of the mended layouts*
    * - top's whole sign-off with ``--record`` on the layout of 86531b4, rebuilt at 3570088
      - top
      - SIGNOFF PASS, 29 checks (6 h 11 min); ir 1.96% VDD, 1.71% VSS at 449.4 mW
@@ -478,4 +478,4 @@ stage. The records beside this file give the paths, causes and fixes.
      - 29
      - 0 (router); drc passed
      - 27,623 (flow)
-     - signoff-mends
+     - *Whole sign-off of the mended layouts*

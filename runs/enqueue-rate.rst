@@ -336,23 +336,63 @@ data to ``qs_wdata``. After sizing, the worst path of the whole top has
 +0.7 ps, so every path at that level is thin once the layout adds wires and
 skew.
 
+credits_bounded in four states
+------------------------------
+
+In the four-state simulator, with the RTL assertions on, two runs of the
+sign-off list fail the assertion credits_bounded of ``cal_sched`` and of
+``eg_unpack`` in every cycle once it starts, though the bench itself passes.
+``make four-state`` (``scripts/four_state/run_list.sh``) runs the twelve
+list runs so, on the kit's cell models at zero delay. On the RTL and bench of
+commit 7d48163::
+
+  test=queue,scan_ns=8     FAIL 86592 assertion failures in osux_tb.dut.u_cal_sched1.credits_bounded osux_tb.dut.u_cal_sched3.credits_bounded ... osux_tb.dut.u_port6.u_eg_unpack.credits_bounded
+  test=ingress_rate        FAIL 217717 assertion failures in osux_tb.dut.u_cal_sched0.credits_bounded ... osux_tb.dut.u_port7.u_eg_unpack.credits_bounded
+  10 of 12 runs pass in four states
+
+The failing schedulers are those of egress ports that the run enables but
+whose calendar it never writes: egress 1, 3, 4 and 6 in ``queue``, and all
+but egress 2 in ``ingress_rate``. CAL_LAST resets to 255, and the interface
+says that software writes every calendar position up to CAL_LAST before it
+enables a port (*Hutch-OSUX interface*, section Tables). In ``queue`` a
+probe bound into ``u_cal_sched1`` showed the first take at 1515.0 ns read
+position 0 with the macro's data all x; the state went x one cycle later,
+the credits one cycle after that, and ``eg_unpack`` follows through the x
+idle requests that reach its partition. In Verilator, which evaluates the
+assertions unless built with ``--no-assert``, the macro model reads 0, an
+invalid position, so those ports send idle OSUs and the assertions hold.
+
+``make four-state-calendar`` runs the same list on a copy of the bench that,
+after each ``check_identity()``, writes an invalid entry at position 0 and
+CAL_LAST 0 for every egress port, as the interface asks::
+
+  12 of 12 runs pass in four states
+
+So the failures come from the bench breaking the interface's rule, and not
+from the credit counts of the RTL. The committed bench is left as it is: the
+sign-off runs of the mended layouts were made with it, and the runs that it
+gives in Verilator do not depend on those calendars. The bench gap is listed
+in the README.
+
 Open
 ----
 
 - The two waits named under Budget were not measured, so the margin of 3% is
   an estimate and holds for the cases run.
-- The comment on deq_soon in ``cal_sched`` says that it keeps the engine from
+- The comment on deq_soon in ``cal_sched`` said that it keeps the engine from
   starting an enqueue before a dequeue. The engine now uses deq_soon only to
-  hold back the sweep, and that file is not part of this change.
-- In the simulator the assertion credits_bounded of ``cal_sched`` and
-  ``eg_unpack`` fails in every cycle from 917 ns in the runs queue and
-  enqueue_rate, on the engine of Release 1.0 as well. The bench in Verilator
-  does not evaluate assertions. This was not followed up.
+  hold back the sweep; the comment was corrected on main at commit 3e62758.
+- The assertion credits_bounded of ``cal_sched`` and ``eg_unpack`` fails in
+  the four-state simulator in the runs queue and enqueue_rate, on the engine
+  of Release 1.0 as well. Its cause was traced later, in the section
+  *credits_bounded in four states* below: the bench leaves calendars
+  unwritten, and the RTL is not at fault.
 - The engine model of the model checks (queue_engine.m) still describes an
   engine that runs one operation at a time and was not run. The overlap and
   the kept writes are checked by the bench and the engine's assertions alone.
-- Timing is checked only by the synthesis estimate. No layout, gate-level
-  simulation, coverage, mutants or equivalence run was made.
+- Timing is checked here only by the synthesis estimate. The layout and the
+  runs on it were made on the merged RTL (*Top layout with the six RTL
+  mends*, *Whole sign-off of the mended layouts*).
 - The sign-off list now has eleven of its twelve runs. Sign-off timed it at
   41.1 s on the loaded machine, over the 40 s allowed, and 37.4 s one run
   after the other. It was not timed on a quiet machine.

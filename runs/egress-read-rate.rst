@@ -216,6 +216,43 @@ sizes. The 12.6 ps between the two comes from the selected flop's fan-out of
 11 against 9 and should be watched in the new layout. The queue engine's path
 was not changed here.
 
+Sweep on the merged RTL
+-----------------------
+
+After the read path, the enqueue path and the slot allocator were merged
+(86531b4; the RTL of commit 544d8c8 differs from it only in a comment of
+``cal_sched``), the whole sweep ran again on the RTL and bench of 544d8c8,
+with twice the drifting sets::
+
+  READ_RATE_JOBS=3 READ_RATE_DRIFT_SEEDS="0 1 2 3 4 5 6 7" scripts/read_rate/sweep.sh
+
+.. list-table:: read_rate on the merged RTL, 30 us per set after 3 us of warm-up
+   :header-rows: 1
+
+   * - sets
+     - pass
+     - worst port cycles a frame
+     - underruns
+     - LIMIT_DROPS, RX_FULL_DROPS
+     - calendar idles
+   * - 144 with fixed phases (seeds 0 to 15, nine patterns)
+     - 144
+     - 11.999
+     - 0
+     - 0, 0
+     - 0
+   * - 72 with line clock n 20n ppm slow (seeds 0 to 7, nine patterns)
+     - 72
+     - 12.004
+     - 0
+     - 0, 0
+     - 19, all in ``same`` sets, where a calendar position found its queue
+       empty
+
+The drifting set ``same`` at seed 0, which dropped one frame on the read
+path's branch, passes here with no drop. The core period stayed at the
+delivered 0.7407 ns; the sets at 0.80 ns were not run again.
+
 Left open and unchecked
 -----------------------
 
@@ -223,7 +260,8 @@ Left open and unchecked
 - In the ``same`` pattern with drifting line clocks, 1 of 4 sets still drops
   one frame at word 0 (RX_FULL_DROPS) with no underrun. Every port then ends
   frames at one egress at once, which is the enqueue rate's defect, mended on
-  another branch; the set was not run on that branch.
+  another branch; the set was not run on that branch. On the merged RTL it
+  passes (section *Sweep on the merged RTL* below).
 - The credits leave little margin. Depths 10 and 11, one credit short of
   12 and 13, fail under load, and at depth 13 the sets at a core period of
   0.80 ns still fail in 9 of 36. Depth 12 ran 27 loaded sets, not the whole

@@ -213,6 +213,41 @@ equivalence steps proved the routed netlists again, and its bad inputs were
 11 caught, 0 missed. The longest steps were mutants (2,301 s), early-top
 (2,012 s), coverage (1,965 s), top-route (1,955 s) and bench (1,911 s).
 
+Rebuild on a replaced machine
+-----------------------------
+
+The machine was replaced after these runs, and build/ started empty. On the
+new machine ``make -j 2 synth SYNTH_THREADS=4`` and ``make -j 2
+pnr-routed-osux_port PNR_THREADS=4 PNR_TIMING_THREADS=1`` on main rebuilt the
+netlists (MD5 af6b2ea2 and d4b598c3) and the partition's routed DEF
+(e636d78f), and CI on clean clones rebuilt the routed top (98473004) and the
+partition again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make ci``, clean clone of 1ecc78f, empty HOME, beside the read-rate
+       sweep and the second CI run
+     - ``14 passed, 0 failed``, ``CI took 93 min``; coverage 2,518 s,
+       top-route 2,645 s, mutants 2,990 s
+   * - ``make ci``, clean clone of 24825d2, empty HOME, beside the slack run
+       below
+     - ``14 passed, 0 failed``, ``CI took 91 min``; coverage 2,670 s of its
+       2,700 s time-out, bench 2,447 s, mutants 3,282 s; the time-outs of
+       coverage, bench and early-top were then raised to 90 minutes
+   * - ``signoff run -j 4 signoff/osux_top.toml --only slack,electrical``
+       on the top that the 1ecc78f clone built, 1 h 51 min
+     - ``PASS electrical 19 of 19 items``, ``PASS slack 60 of 60 items``,
+       ``figures: period_ns=0.7407 setup_slack_ns=0.007242
+       hold_slack_ns=0.005061``: the figures of the whole run above
+
+The partition's timing views of the rebuild are written one corner to a
+session from an SDC without port drivers, and their clock-to-output delays
+differ by corner as they should (first rising-edge arc of the SS, TT and FF
+views: 272.7, 201.8 and 162.8 ps at the smallest load).
+
 Not run on these layouts
 ------------------------
 

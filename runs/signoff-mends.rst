@@ -237,6 +237,11 @@ partition again:
      - ``14 passed, 0 failed``, ``CI took 91 min``; coverage 2,670 s of its
        2,700 s time-out, bench 2,447 s, mutants 3,282 s; the time-outs of
        coverage, bench and early-top were then raised to 90 minutes
+   * - ``make ci``, clean clone of 5085aea (the raised time-outs), empty HOME,
+       machine otherwise idle
+     - ``14 passed, 0 failed``, ``CI took 84 min``; coverage 2,594 s,
+       top-route 2,599 s, mutants 2,985 s, early-top 2,282 s, bench 2,182 s;
+       routed DEF files 98473004 and e636d78f
    * - ``signoff run -j 4 signoff/osux_top.toml --only slack,electrical``
        on the top that the 1ecc78f clone built, 1 h 51 min
      - ``PASS electrical 19 of 19 items``, ``PASS slack 60 of 60 items``,

@@ -238,7 +238,7 @@ partition again:
        2,700 s time-out, bench 2,447 s, mutants 3,282 s; the time-outs of
        coverage, bench and early-top were then raised to 90 minutes
    * - ``make ci``, clean clone of 5085aea (the raised time-outs), empty HOME,
-       machine otherwise idle
+       beside the slack run below for its first 45 minutes
      - ``14 passed, 0 failed``, ``CI took 84 min``; coverage 2,594 s,
        top-route 2,599 s, mutants 2,985 s, early-top 2,282 s, bench 2,182 s;
        routed DEF files 98473004 and e636d78f

@@ -378,7 +378,10 @@ Open
 ----
 
 - The two waits named under Budget were not measured, so the margin of 3% is
-  an estimate and holds for the cases run.
+  an estimate and holds for the cases run. Eight senders of 42 frames each
+  into eight queues of a sending egress later lost frames on this engine;
+  the cause and the mend are in *Eight senders into eight queues of a
+  sending egress*, and the specification's count now includes the waits.
 - The comment on deq_soon in ``cal_sched`` said that it keeps the engine from
   starting an enqueue before a dequeue. The engine now uses deq_soon only to
   hold back the sweep; the comment was corrected on main at commit 3e62758.

@@ -1813,6 +1813,93 @@ module osux_tb;
     check_all_counters(0);
   endtask
 
+  // eight senders into eight queues of one egress that sends
+  // Every port at 100G sends frames back to back to egress FAN_IN_EGRESS,
+  // each into a queue of its own, and the egress sends from the eight queues
+  // meanwhile, so fewer frames are held than the egress's slot limit at any
+  // time. Every frame must leave, and no port may count a loss at ingress.
+  localparam int FAN_IN_EGRESS = 6;
+
+  task automatic run_fan_in();
+    int egress;
+    int frames;
+    int queues[$];
+    int sent_before;
+    int sent;
+    int counts[3];
+    logic [31:0] value;
+
+    if (!$value$plusargs("fan_in_egress=%d", egress))
+      egress = FAN_IN_EGRESS;
+    if (!$value$plusargs("fan_in_frames=%d", frames))
+      frames = 42;
+    model.findings = "DR-3";
+    power_on(60.0, 60.0, 60.0);
+    check_identity();
+
+    for (int port = 0; port < PORTS; port++) begin
+      queues = '{-1};
+      if (port != egress)
+        set_calendar(port, queues);
+    end
+    queues = {};
+    for (int port = 0; port < PORTS; port++) begin
+      set_conn(port, 50, 1, egress, 200 + 3 * port, 60 + port);
+      queues.push_back(200 + 3 * port);
+    end
+    set_calendar(egress, queues);
+    apb_write(port_addr(egress, SLOT_LIMIT), 340);
+    for (int port = 0; port < PORTS; port++)
+      enable_port(port, 0);
+    read_reg(port_addr(egress, TX_FRAMES), value);
+    sent_before = int'(value);
+
+    // the burst, each port starting up to a frame time after the first
+    for (int port = 0; port < PORTS; port++) begin
+      set_tpns(port, '{50});
+      traffic[port].frames_left = frames;
+      fork
+        automatic int index = port;
+        automatic int offset = bench_rng.below(12);
+        begin
+          wait_port_cycles(index, offset);
+          traffic[index].active = 1;
+        end
+      join_none
+    end
+    #(20.0);
+    for (int port = 0; port < PORTS; port++) begin
+      while (!traffic[port].active || traffic[port].frames_left != 0 || rx_busy[port])
+        #(10.0);
+      traffic[port].active = 0;
+    end
+    do begin
+      #(200.0);
+      read_reg(port_addr(egress, QUEUED), value);
+    end while (value[8:0] != 0 && $realtime < time_limit - 3000.0);
+    read_reg(port_addr(egress, TX_FRAMES), value);
+    sent = int'(value) - sent_before;
+
+    counts = '{0, 0, 0};
+    for (int port = 0; port < PORTS; port++) begin
+      read_reg(port_addr(port, RX_FULL_DROPS), value);
+      counts[0] += int'(value);
+      read_reg(port_addr(port, ABORTS), value);
+      counts[1] += int'(value);
+      read_reg(port_addr(port, LIMIT_DROPS), value);
+      counts[2] += int'(value);
+    end
+    $display("FIGURE fan_in_sent %0d", sent);
+    $display("FIGURE fan_in_full_drops %0d", counts[0]);
+    $display("FIGURE fan_in_aborts %0d", counts[1]);
+    $display("FIGURE fan_in_limit_drops %0d", counts[2]);
+    if (sent != PORTS * frames || counts[0] != 0 || counts[1] != 0 || counts[2] != 0)
+      model.fail("DR-3", $sformatf("8 senders into 8 queues of egress %0d: %0d of %0d frames sent, %0d dropped at word 0, %0d cut, %0d refused",
+                                   egress, sent, PORTS * frames, counts[0], counts[1], counts[2]));
+    drain(2000.0);
+    check_all_counters(0);
+  endtask
+
   // core resets mid-access and at 10G
 
   realtime access_margin;
@@ -2499,7 +2586,10 @@ module osux_tb;
         run_enqueue_rate();
         next_part();
         run_held_slots();
+        next_part();
+        run_fan_in();
       end
+      "fan_in": run_fan_in();
       "read_rate": run_read_rate();
       default: model.fail("BENCH", $sformatf("no run named %s", test_name));
     endcase

@@ -139,9 +139,15 @@ module queue_engine
   logic [7:0]  dequeue_queue_now;
   logic [8:0]  dequeue_head;
   logic        link_full;
+  logic [2:0]  in_flight;
+  logic        absorb_empty;
+  logic        dequeue_holds_queue;
+  logic        joins_dequeue;
+  logic        tail_moved;
+  logic [8:0]  moved_tail;
+  logic [8:0]  check_tail;
   logic        link_reading;
   logic        dequeue_link_want;
-  logic        abandon;
   logic        commit;
   logic        defer;
   logic        deferred;
@@ -149,8 +155,6 @@ module queue_engine
   logic        late;
   logic        late_next;
   logic        data_ready;
-  logic        behind_dequeue;
-  logic        answering;
   logic        commit_link;
   logic        absorb;
   logic        absorb_open;
@@ -169,9 +173,21 @@ module queue_engine
   logic        discard_done;
   logic        quiet;
 
-  logic        hold_valid;
-  logic [8:0]  hold_slot;
-  logic [21:0] hold_data;
+  localparam int LINK_DEPTH = 4;
+
+  logic [8:0]  pending_slot [LINK_DEPTH];
+  logic [21:0] pending_data [LINK_DEPTH];
+  logic [2:0]  pending_count;
+  logic [1:0]  pending_first;
+  logic [1:0]  pending_next;
+  logic [2:0]  read_ahead;
+  logic        link_free;
+  logic        load_read;
+  logic        load_pending;
+  logic        load_fresh;
+  logic        pending_pop;
+  logic        pending_push;
+  logic [2:0]  pending_count_next;
 
   logic        qs_ce;
   logic        qs_we;
@@ -219,6 +235,8 @@ module queue_engine
   always_ff @(posedge clk) begin
     if (link_data_valid) begin
       next_link <= read_link;
+    end else if (absorb & absorb_empty) begin
+      next_link <= '{base_high: oldest_base_high, next: oldest.slot, next_tpn: oldest.tpn};
     end
   end
 
@@ -292,25 +310,26 @@ module queue_engine
   // request not yet written and next_pointer the next to read.
   assign run = state == RUN;
   assign dequeue_busy = dequeue != DQ_IDLE;
+  assign in_flight = next_pointer - read_pointer;
   assign dequeue_start = run & ~dequeue_busy & deq_req;
   assign dequeue_queue_now = (dequeue == DQ_READ) ? deq_addr : dequeue_queue;
-  assign link_full = hold_valid & link_req;
+  assign link_full = pending_count == 3'(LINK_DEPTH);
 
-  // A dequeue reads at once. An enqueue whose write it displaces keeps its
-  // address and data on the pins and writes in the next cycle, and the
-  // enqueue read after it then writes a cycle late from the registered read
-  // data. An enqueue that read before the dequeue gives way and reads again if
-  // it names the dequeue's queue, which the dequeue has read without it. An
-  // enqueue whose link write would find no room also gives way.
-  assign answering = (dequeue == DQ_READ) | (dequeue == DQ_DATA) | (dequeue == DQ_CHECK);
+  // A dequeue reads at once. An enqueue whose write the dequeue's read
+  // displaces keeps its address and data on the pins and writes in the next
+  // cycle, and the enqueue read after it then writes a cycle late from the
+  // registered read data.
+  // An enqueue of the dequeue's queue that writes after the dequeue's read
+  // writes as usual, and the dequeue takes its slot as the queue's tail, so
+  // that the dequeue's own later write holds it.
   assign data_ready = (data_now & ~deferred) | late;
-  assign behind_dequeue = ((dequeue == DQ_READ) & (oldest.queue == deq_addr))
-                        | (late & (oldest.queue == dequeue_queue));
-  assign defer = data_now & dequeue_start & ~link_full;
-  assign deferred_commit = deferred & (qs_addr != deq_addr);
-  assign late_next = deferred_commit & data_now;
-  assign abandon = (data_ready & (link_full | behind_dequeue)) | (deferred & ~deferred_commit);
-  assign commit = data_ready & ~dequeue_start & ~link_full & ~behind_dequeue;
+  assign defer = data_now & dequeue_start;
+  assign deferred_commit = deferred;
+  assign late_next = deferred & data_now;
+  assign commit = data_ready & ~dequeue_start;
+  assign joins_dequeue = (commit | deferred_commit) & ((dequeue == DQ_READ) | (dequeue == DQ_DATA))
+                       & (oldest.queue == dequeue_queue_now);
+  assign check_tail = tail_moved ? moved_tail : entry.tail;
   assign dequeue_holds = (dequeue == DQ_LINK_DATA) | (dequeue == DQ_WRITE);
   assign dequeue_write = dequeue_holds & ~data_now;
 
@@ -321,31 +340,36 @@ module queue_engine
                           head_tpn: source.head_tpn, tail: oldest.slot}
                       : '{base_high: data_base_high, nonempty: 1'b1, head: oldest.slot,
                           head_tpn: oldest.tpn, tail: oldest.slot};
-  // The link write of an enqueue that gives way goes out all the same. It
-  // names the tail, which no one reads, and the enqueue writes it again.
-  assign commit_link = data_ready & ~link_full & source.nonempty;
+  assign commit_link = data_ready & source.nonempty;
   assign link_base_high = absorb ? oldest_base_high : data_base_high;
   assign commit_link_data = {link_base_high, oldest.slot, oldest.tpn};
 
-  // A dequeue that writes a next head keeps its queue's tail in the tail
-  // register until that write. An enqueue of that queue then writes only the
-  // link at the tail and becomes the tail, and the dequeue writes it with the
-  // head. Such an enqueue waits for the oldest place.
-  assign absorb_open = ((dequeue == DQ_CHECK) & entry.nonempty & (entry.head != entry.tail))
-                     | (((dequeue == DQ_LINK) | (dequeue == DQ_LINK_DATA) | (dequeue == DQ_WRITE))
-                        & ~dequeue_clear);
-  assign absorb_tail = (dequeue == DQ_CHECK) ? entry.tail : tail;
+  // A dequeue keeps its queue's tail in the tail register until its write.
+  // An enqueue of that queue then writes only the link at the tail and
+  // becomes the tail, and the dequeue writes it with the next head. When the
+  // dequeue empties the queue, the enqueue becomes its only frame with no link
+  // write, and the dequeue writes it as head and tail. Such an enqueue waits
+  // for the oldest place.
+  assign absorb_open = ((dequeue == DQ_CHECK) & entry.nonempty)
+                     | (dequeue == DQ_LINK) | (dequeue == DQ_LINK_DATA) | (dequeue == DQ_WRITE);
+  assign absorb_empty = (dequeue == DQ_CHECK) ? entry.head == check_tail : dequeue_clear;
+  assign absorb_tail = (dequeue == DQ_CHECK) ? check_tail : tail;
   assign absorb = run & absorb_open & ~stage_empty & (next_pointer == read_pointer) & ~oldest.discard
                 & egress_open & ~free_req & ~link_full & (oldest.queue == dequeue_queue);
-  assign link_add = commit_link | absorb;
+  assign link_add = commit_link | (absorb & ~absorb_empty);
   assign link_add_slot = absorb ? absorb_tail : source.tail;
 
   // a queue that a dequeue holds is not read
-  // The request of the dequeue being answered holds back no read.
+  // A dequeue that finds its queue empty writes nothing and holds it no
+  // longer than its read. An enqueue reads only while the pending link writes
+  // leave room for its own and those of the enqueues in flight, so that none
+  // has to wait at its write.
+  assign dequeue_holds_queue = dequeue_busy & ~((dequeue == DQ_CHECK) & ~entry.nonempty);
   assign read_start = run & ~data_now & ~deferred & ~late & (next_pointer != write_pointer)
-               & ~following.discard & egress_open & ~free_req & (~deq_req | answering)
+               & ~following.discard & egress_open & ~free_req & ~dequeue_start
                & ~dequeue_holds
-               & ~(dequeue_busy & (following.queue == dequeue_queue_now));
+               & ~(dequeue_holds_queue & (following.queue == dequeue_queue_now))
+               & ((pending_count + in_flight) < 3'(LINK_DEPTH));
 
   // discards and closed-egress requests wait for the oldest place
   assign discard_ready = run & ~stage_empty & (next_pointer == read_pointer) & ~free_req
@@ -370,13 +394,11 @@ module queue_engine
       if (commit | deferred_commit | discard_done | absorb) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      if (abandon) begin
-        next_pointer <= read_pointer;
-      end else if (read_start | discard_done | absorb) begin
+      if (read_start | discard_done | absorb) begin
         next_pointer <= next_pointer + 3'd1;
       end
       read_now <= read_start;
-      data_now <= read_now & ~abandon;
+      data_now <= read_now;
       deferred <= defer;
       late <= late_next;
       read_forward <= read_start & read_now & (oldest.queue == following.queue);
@@ -393,8 +415,22 @@ module queue_engine
   assign link_reading = link_req & ~link_write;
   assign dequeue_link_want = (dequeue == DQ_LINK) & ~link_reading;
 
+  // slot link requests
+  // The request register is loaded again in the cycle of its grant, so an
+  // engine can have a link access granted in every cycle. The dequeue's link
+  // read goes once the writes that were waiting when it read its entry have
+  // gone, ahead of any written later. Other link writes wait in order in the
+  // pending queue.
+  assign link_free = ~link_req | link_gnt;
+  assign load_read = dequeue_link_want & (read_ahead == 3'd0);
+  assign load_pending = ~load_read & (pending_count != 3'd0);
+  assign load_fresh = ~load_read & (pending_count == 3'd0) & link_add;
+  assign pending_pop = link_free & load_pending;
+  assign pending_push = link_add & ~(link_free & load_fresh);
+  assign pending_count_next = pending_count - 3'(pending_pop) + 3'(pending_push);
+
   assign quiet = stage_empty & ~choosing & ~read_now & ~data_now & ~deferred & ~late & ~dequeue_busy & ~deq_req
-               & ~link_req & ~hold_valid & ~free_req;
+               & ~link_req & (pending_count == 3'd0) & ~free_req;
 
   assign busy_elsewhere = deq_req | (enq_waiting & ~deq_soon) | (sweep_pending & ~line_reset);
 
@@ -422,7 +458,11 @@ module queue_engine
       link_req <= 1'b0;
       link_write <= 1'b0;
       link_data_valid <= 1'b0;
-      hold_valid <= 1'b0;
+      pending_count <= 3'd0;
+      pending_first <= 2'd0;
+      pending_next <= 2'd0;
+      read_ahead <= 3'd0;
+      tail_moved <= 1'b0;
       free_req <= 1'b0;
       qs_ce <= 1'b0;
       qs_we <= 1'b0;
@@ -461,7 +501,7 @@ module queue_engine
           qs_ce <= dequeue_start | commit | deferred_commit | dequeue_write | read_start;
           qs_we <= commit | deferred_commit | dequeue_write;
           read_deq_addr <= dequeue_start;
-          write_link <= dequeue_write & ~dequeue_clear;
+          write_link <= dequeue_write & (~dequeue_clear | absorb);
           qs_wdata <= (data_ready ? commit_entry : '0) | (deferred ? qs_wdata : '0);
           if (data_ready) begin
             qs_addr <= oldest.queue;
@@ -510,13 +550,13 @@ module queue_engine
               dequeue <= DQ_CHECK;
             end
             DQ_CHECK: begin
-              tail <= entry.tail;
+              tail <= check_tail;
               dequeue_head <= entry.head;
-              dequeue_clear <= entry.head == entry.tail;
+              dequeue_clear <= (entry.head == check_tail) & ~absorb;
               if (!entry.nonempty) begin
                 deq_done <= 1'b1;
                 dequeue <= DQ_IDLE;
-              end else if (entry.head == entry.tail) begin
+              end else if (entry.head == check_tail) begin
                 dequeue <= DQ_WRITE;
               end else begin
                 dequeue <= DQ_LINK;
@@ -536,29 +576,40 @@ module queue_engine
           endcase
           if (absorb) begin
             tail <= oldest.slot;
+            dequeue_clear <= 1'b0;
+          end
+          if (joins_dequeue) begin
+            tail_moved <= 1'b1;
+            moved_tail <= oldest.slot;
+          end else if (dequeue == DQ_CHECK) begin
+            tail_moved <= 1'b0;
           end
 
           // slot links
-          // A new request is loaded only while none is out, so that the grant
-          // drives no more than link_req. A write that finds the request
-          // taken waits in the hold register. Writes go out in order, and the
-          // dequeue's link read only after every write ahead of it, since one
-          // of them may be the link it reads.
-          if (link_req) begin
-            if (link_gnt) begin
-              link_req <= 1'b0;
-            end
-          end else begin
-            link_req <= hold_valid | dequeue_link_want | link_add;
-            link_write <= hold_valid | ~dequeue_link_want;
-            link_slot <= hold_valid ? hold_slot : dequeue_link_want ? dequeue_head : link_add_slot;
-            link_wdata <= hold_valid ? hold_data : commit_link_data;
+          // One of the writes ahead of the dequeue's read may be the link it
+          // reads, so the read waits for them.
+          if (link_free) begin
+            link_req <= load_read | load_pending | load_fresh;
+            link_write <= ~load_read;
+            link_slot <= load_read ? dequeue_head : load_pending ? pending_slot[pending_first] : link_add_slot;
+            link_wdata <= load_pending ? pending_data[pending_first] : commit_link_data;
           end
-          if (link_add) begin
-            hold_slot <= link_add_slot;
-            hold_data <= commit_link_data;
+          if (pending_push) begin
+            pending_slot[pending_next] <= link_add_slot;
+            pending_data[pending_next] <= commit_link_data;
           end
-          hold_valid <= (link_add & (link_req | hold_valid | dequeue_link_want)) | (hold_valid & link_req);
+          if (pending_pop) begin
+            pending_first <= pending_first + 2'd1;
+          end
+          if (pending_push) begin
+            pending_next <= pending_next + 2'd1;
+          end
+          pending_count <= pending_count_next;
+          if ((dequeue == DQ_CHECK) & entry.nonempty & (entry.head != check_tail)) begin
+            read_ahead <= pending_count_next;
+          end else if (pending_pop & (read_ahead != 3'd0)) begin
+            read_ahead <= read_ahead - 3'd1;
+          end
 
           // discard
           if (discard_ready) begin
@@ -657,6 +708,18 @@ module queue_engine
     end
   end
 
+  // checks
+  function automatic logic write_waits(logic [8:0] slot);
+    logic found_slot;
+    found_slot = 1'b0;
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      if (3'(i) < pending_count && pending_slot[2'(pending_first + 2'(i))] == slot) begin
+        found_slot = 1'b1;
+      end
+    end
+    return found_slot;
+  endfunction
+
   answer_in_range: assert property (@(posedge clk) disable iff (!rst_n)
     deq_ack && !deq_empty |-> deq_slot < 9'(NUM_SLOTS));
   answer_base: assert property (@(posedge clk) disable iff (!rst_n)
@@ -670,9 +733,15 @@ module queue_engine
   stage_kept: assert property (@(posedge clk) disable iff (!rst_n)
     choosing |-> stage_fill < 3'(STAGE_DEPTH));
   link_room: assert property (@(posedge clk) disable iff (!rst_n)
-    link_add && link_req |-> !hold_valid);
+    pending_push |-> pending_count < 3'(LINK_DEPTH) || pending_pop);
+  link_read_after_writes: assert property (@(posedge clk) disable iff (!rst_n)
+    load_read && link_free |-> !write_waits(dequeue_head));
   absorb_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    absorb |-> oldest.slot < 9'(NUM_SLOTS) && (dequeue == DQ_CHECK || absorb_tail != dequeue_head));
+    absorb |-> oldest.slot < 9'(NUM_SLOTS) && (dequeue == DQ_CHECK || absorb_empty || absorb_tail != dequeue_head));
+  joins_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+    joins_dequeue |-> in_flight != 3'd0);
+  enqueue_link_room: assert property (@(posedge clk) disable iff (!rst_n)
+    commit_link |-> !link_full);
   link_held: assert property (@(posedge clk) disable iff (!rst_n)
     link_req && !link_gnt |=> link_req && $stable(link_slot) && $stable(link_write));
   grant_when_asked: assert property (@(posedge clk) disable iff (!rst_n)

@@ -99,8 +99,14 @@ module port_clk_mux (
   // are flushed within two otu2 cycles and three otu4 cycles of the clocks
   // starting. Time is taken in whole picoseconds, so the simulation's
   // precision must be 1 ps or finer.
+  // A phase is not measured if, at its first edge, scan_mode was still high
+  // or a gate was passing a pulse that only scan_en had opened (output high
+  // with the stop status set). Those are the phases that leaving scan mode
+  // can cut, and every reset is held then. The sampled values count, so a
+  // phase that starts at the fall of scan_mode is skipped too.
   phase_min: assert property (@(port_clk) disable iff (scan_mode || !rst_n && $realtime < 100ns)
     $past(longint'($realtime / 1ps)) == 0
+    || $past(scan_mode || otu4_gated && otu4_stopped || otu2_gated && otu2_stopped)
     || longint'($realtime / 1ps) - $past(longint'($realtime / 1ps)) >= 572);
 
   // the 10G enable holds from each falling edge of otu2_clk to the next rising edge

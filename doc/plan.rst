@@ -173,11 +173,24 @@ gate opens only at the rising edge after its status has fallen, and the 100G
 side closes again within three otu4 periods of that fall. The multiplexer's
 registers stay on the rate clocks in scan mode and are on no scan chain. An
 assertion in the multiplexer measures every output phase in simulation and
-fails under 572 ps outside scan mode, core resets included. Only a core reset
-within the first 100 ns of a run is exempt, because the multiplexer's
-registers may then still hold their unknown state from power-up. A second
-assertion fails if the 10G enable changes between a falling edge of otu2_clk
-and the next rising edge.
+fails under 572 ps outside scan mode, core resets included. It skips a phase
+in a core reset within the first 100 ns of a run, because the multiplexer's
+registers may then still hold their unknown state from power-up. It also
+skips a phase if, at the phase's first edge, scan_mode was still high or a
+gate was passing a pulse that only scan_en had opened. Those are the phases
+that leaving scan mode can cut short, at most three:
+
+1. the phase that ends at the fall of scan_mode, if port_clk moves at the
+   fall,
+2. the phase that starts at the fall, or the phase that spans it if port_clk
+   does not move,
+3. if scan_en falls with scan_mode, the phase that starts as a gate that
+   scan_en held open closes, at the next falling edge of its clock.
+
+Every reset is held when scan_mode falls, so the partition's port side is in
+reset and these phases clock nothing that is kept. A second assertion fails
+if the 10G enable changes between a falling edge of otu2_clk and the next
+rising edge.
 
 In the otu4 and otu2 modes, case analysis holds the deselected gate's output
 at 0 and scan_mode at 0. The selected gate's enable is left free, because the

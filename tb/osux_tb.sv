@@ -1403,8 +1403,10 @@ module osux_tb;
     #(1000.0);
     drain(4000.0);
     check_all_counters(0);
-    if ($value$plusargs("scan_ns=%f", scan_period))
+    if ($value$plusargs("scan_ns=%f", scan_period)) begin
       scan_clock_check();
+      scan_exit();
+    end
   endtask
 
   // scan mode
@@ -1437,6 +1439,44 @@ module osux_tb;
       if (scan_moves[port] == 0)
         model.fail("SCAN", $sformatf("tx%0d did not move in 36 scan_clk cycles, so its clock was not seen", port));
     end
+  endtask
+
+  // Every reset is asserted in scan mode, and scan_mode and scan_en fall 20 ns
+  // later while the rate clocks, core_clk and pclk run. The fall comes 188 ps
+  // after a rise of scan_clk, so every port whose rate clock is low then sees
+  // a short high phase, and the multiplexers' assertions must let it pass.
+  task automatic scan_exit();
+    fork
+      while (scan_mode) begin
+        #(scan_period / 2.0);
+        scan_clk = ~scan_clk;
+        if (scan_clk)
+          scan_rise_time = $realtime;
+      end
+    join_none
+    @(posedge scan_clk);
+    #($ceil(20.0 / scan_period) * scan_period - 20.0 + 0.188);
+
+    model.core_reset_assert($realtime);
+    core_rst_n = 0;
+    presetn = 0;
+    for (int port = 0; port < PORTS; port++)
+      line_rst_n[port] = 0;
+    scan_en = 1;
+    #(20.0);
+    $display("bench: scan_mode and scan_en fall at %0.3f ns, %0.3f ns after the last rise of scan_clk", $realtime, $realtime - scan_rise_time);
+    scan_mode = 0;
+    scan_en = 0;
+
+    #(60.0);
+    core_rst_n = 1;
+    presetn = 1;
+    for (int port = 0; port < PORTS; port++)
+      line_rst_n[port] = 1;
+    model.core_reset_release($realtime, 0.0);
+    forget_counters();
+    #(200.0);
+    check_identity();
   endtask
 
   for (genvar n = 0; n < PORTS; n++) begin : g_scan_watch

@@ -97,7 +97,7 @@ vt-share: $(SYNTH_DIR)/osux_port/osux_port.v $(SYNTH_DIR)/osux_top/osux_top.v
 	scripts/check_vt_share.py $(word 2,$^) --report build/vt/osux_top.txt
 
 # netlist simulations: scan shift through every chain, and the rate switch at the clock multiplexers
-.PHONY: scan-sim scan-sim-bad mux-sim mux-sim-sdf mux-sim-bad
+.PHONY: scan-sim scan-sim-bad mux-sim mux-sim-sdf mux-sim-bad mux-exit
 SIM_PORT_NETLIST ?= build/pnr/osux_port/final.v
 SIM_TOP_NETLIST ?= build/pnr/osux_top/final.v
 SIM_PORT_REPORT ?= build/pnr/osux_port/reports/scan_chains.tsv
@@ -124,6 +124,10 @@ mux-sim-sdf: $(SIM_TOP_SDF)
 
 mux-sim-bad:
 	scripts/mux_sim/run_bad_inputs.sh $(SIM_TOP_NETLIST)
+
+# the RTL multiplexer alone, leaving scan mode at 1,000 phases of its clocks
+mux-exit:
+	scripts/mux_sim/run_mux_exit.sh
 
 # rate switch under traffic, with core resets while every port runs at 10G, on the routed netlists of both
 # levels, at zero delay and with the delays of the routed layouts at each corner of RATE_SIM_CORNERS (make -j3

@@ -178,5 +178,17 @@ else
   echo "MISSED keepout_wires: no placed top DEF at $top_def"
 fi
 
+# clock multiplexer at the exit from scan mode: both gates held open in a core reset, then the
+# phase check without its exemption for the exit and with the scan_mode term alone
+expect_pass mux_exit_control env MUX_EXIT_OUT="$work/mux_exit" scripts/mux_sim/run_mux_exit.sh
+expect_failure mux_exit_forced env MUX_EXIT_OUT="$work/mux_exit_forced" scripts/mux_sim/run_mux_exit.sh +force_in_reset
+sed '/\$past(scan_mode || otu4_gated/d' rtl/top/port_clk_mux.sv > "$work/port_clk_mux_no_exit.sv"
+expect_failure mux_exit_unexempt env MUX_EXIT_OUT="$work/mux_exit_unexempt" MUX_EXIT_MUX="$work/port_clk_mux_no_exit.sv" \
+  scripts/mux_sim/run_mux_exit.sh
+sed 's/\$past(scan_mode || otu4_gated && otu4_stopped || otu2_gated && otu2_stopped)/$past(scan_mode)/' \
+  rtl/top/port_clk_mux.sv > "$work/port_clk_mux_scan_only.sv"
+expect_failure mux_exit_scan_only env MUX_EXIT_OUT="$work/mux_exit_scan_only" MUX_EXIT_MUX="$work/port_clk_mux_scan_only.sv" \
+  scripts/mux_sim/run_mux_exit.sh
+
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]

@@ -196,3 +196,116 @@ clear in ``mux_enable_sync`` may leave a mutant that no short run reaches,
 because rate_sel also clears the request two edges later. The synthesis
 figures come from an estimate before repair, and the worst path is
 elsewhere in the core.
+
+Phase check at the exit from scan mode
+--------------------------------------
+
+scan_mode changes only while every reset is asserted (*Hutch-OSUX
+interface*, section Top ports). When it falls, ``u_scan_mux`` hands port_clk
+from scan_clk to the rate clock at whatever phase the two have, so the phases
+around the fall can be short. Release 1.0 switched ``phase_min`` off in every
+core reset, which covered them. The mend above keeps the check on in core
+resets after the first 100 ns, as it must stay, and so it measured these
+phases too (issue 24, item 2).
+
+Leaving scan mode cuts more than the scan multiplexer's phases. scan_en holds
+both clock gates open through their test enables, so the OR passes otu4_clk
+and otu2_clk together. If scan_en falls while a disabled gate's clock is high,
+that gate closes only at the clock's next falling edge, up to 5.98 ns later
+for otu2_clk. The OR output falls there if the other gate's output is low,
+and the other clock can rise again at once. Up to three phases can therefore
+be short, as the specification now lists them (*Hutch-OSUX specification*,
+section Port clock multiplexer). A check keyed to the fall of scan_mode alone
+misses the third.
+
+``phase_min`` now skips a phase if, at its first edge, scan_mode was still
+high or a gate was passing a pulse that only scan_en had opened. The second
+case shows as the gate's output high with its stop status set. That never
+happens with scan_en low, because both enables change only just after rising
+edges and the status follows at the next falling edge. The check reads
+sampled values, so a phase that starts at the fall itself is skipped as well.
+No synthesizable line changed, and the synthesized top is the same file as
+that of main (MD5 d4b598c357c44aeb93c5436d87b9dd75). ``otu2_enable_held``
+holds on this input. The 10G reset synchronizer clears at the fall of
+scan_mode, which no longer holds it off, and the enable flops clear at the
+next rising edge of otu2_clk, as in any core reset. The other assertions of
+the design are disabled by the synchronized resets, which assert at the fall
+as well.
+
+The list run ``queue +scan_ns=8`` now leaves scan mode after its scan capture
+check. With scan_clk running at 8 ns it asserts core_rst_n, presetn and every
+line reset and raises scan_en. 20 ns later, 188 ps after a rise of scan_clk,
+scan_mode and scan_en fall. The resets are released 60 ns after that, and ID
+and INFO are read 200 ns later. The run still enters scan mode with the
+resets released, as before, so only the exit keeps to the interface.
+
+On the multiplexer of commit 30311bf::
+
+  bench: scan_mode and scan_en fall at 10004.888 ns, 0.188 ns after the last rise of scan_clk
+  [10005000] %Error: port_clk_mux.sv:102: Assertion failed in osux_tb.dut.u_clkmux1.phase_min: 'assert' failed.
+
+The run stops there and never reaches its verdict. With
+``+verilator+error+limit+100`` it goes on and fails ``phase_min`` on ports 1,
+2 and 3 at 10005 ns and on ports 6 and 7 at 10009 and 10010 ns. otu2_clk of
+ports 6 and 7 was high at the fall, and their 10G gates closed at 10008.68
+and 10010.16 ns. After the mend::
+
+  bench: scan_mode and scan_en fall at 10004.888 ns, 0.188 ns after the last rise of scan_clk
+  bench: INFO 0000120d, crossing depth 13, 18 credits per port
+  BENCH PASS
+
+``make mux-exit`` runs the multiplexer alone through 1,000 exits. Each
+enters scan mode in reset, runs a scan test at 100G or, every third time, at
+10G, and leaves with the reset held and scan_en falling with scan_mode, 61.3
+ps later against the clocks each time. Rate switches and a core reset follow.
+It fails if ``phase_min`` fails, if its copy of the rule skips a phase outside
+an exit or more than three in one, or if no phase of either kind was cut::
+
+  mux exit: 1000 exits, 461 phases under 572 ps (182 of them start after the fall of scan_mode), 1741 phases skipped in exits, at most 3 in one, 0 skipped elsewhere
+  MUX EXIT PASS
+
+In the four-state simulator the same testbench counts 462 and 1742 and
+passes. ``make bad-inputs`` runs it on three bad inputs, and each fails as it
+must.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - run
+     - check of 30311bf
+     - mended
+   * - ``queue +scan_ns=8``
+     - ``phase_min`` fails at the exit on ports 1, 2, 3, 6 and 7
+     - passes
+   * - the other 11 runs of the list
+     - pass (CI of 5085aea, the same RTL and bench)
+     - pass
+   * - ``make mux-exit``
+     - fails at 2259 ns, the first cut phase
+     - passes, 461 short phases skipped, at most 3 an exit, none elsewhere
+   * - ``make mux-exit`` with the scan_mode term alone
+     - \-
+     - fails at 5195 ns, where a 10G gate held open by scan_en closed
+   * - ``make mux-exit``, both gates held open in a core reset (``+force_in_reset``)
+     - \-
+     - ``phase_min`` fails at 904 ns
+   * - synthesis of the top
+     - MD5 d4b598c357c44aeb93c5436d87b9dd75
+     - the same
+
+The queue run takes 4.00 to 4.07 s against 3.73 to 3.81 s before, three
+times each, back to back on the bench's own build with the kit's cell
+models. The exit adds about 0.4 us to the 10 us of simulated time. All 12
+runs of the list took 84.7 s together in that build on the shared machine.
+
+The netlist simulations never leave scan mode, and the netlists carry no
+assertion, so the exit was checked on the RTL alone. The RTL has no scan
+chains, and scan_en only opens clock gates there. The other assertions of the
+design stay on in scan mode, because scan_mode holds the synchronized resets
+released. They held in the run's 20 ns with scan_en high, but a longer shift
+from a busy state was not tried. The core clock also changes source at the
+fall of scan_mode while its resets assert, and nothing measures its phases.
+The counts of ``make mux-exit`` come from the testbench's own copy of the
+rule, so a drift between that copy and ``phase_min`` would show only through
+the bad inputs. The rest of ``make bad-inputs`` needs a placed top and was
+not run; its four new items add about 35 s, four builds of the testbench.

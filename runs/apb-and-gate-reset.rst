@@ -297,6 +297,9 @@ The queue run takes 4.00 to 4.07 s against 3.73 to 3.81 s before, three
 times each, back to back on the bench's own build with the kit's cell
 models. The exit adds about 0.4 us to the 10 us of simulated time. All 12
 runs of the list took 84.7 s together in that build on the shared machine.
+In sign-off's own build (``--only lock,design,bench``) the bench check passes
+33 of 33 items with 37.8 s of RTL simulation for the 12 runs, of which the
+queue run takes 1.9 s. Sign-off's build was not timed without the exit.
 
 The netlist simulations never leave scan mode, and the netlists carry no
 assertion, so the exit was checked on the RTL alone. The RTL has no scan

@@ -683,36 +683,86 @@ write, a dequeue's write and an enqueue's read. A dequeue reads at once,
 whatever enqueues are in flight. If its read displaces an enqueue's write,
 that enqueue's address and data stay on the pins and it writes in the next
 cycle, and the enqueue read after it writes a cycle later from the registered
-read data. An enqueue that read before the dequeue and writes after it gives
-way if it names the dequeue's queue, and it and every later request are read
-again in order. Enqueue reads go on while the dequeue is answered. From its
-read to its write a dequeue holds its queue, and enqueues of other queues go
-on meanwhile. An enqueue of the held queue waits until the dequeue has
-registered the entry. If the dequeue then writes a next head, the enqueue
-writes only the link at the dequeue's tail and becomes that tail, and the
-dequeue writes it with the head; otherwise it waits for the dequeue's write. A
-dequeue signals done with its write, or with its answer when the queue is
+read data. No enqueue is ever read twice.
+
+From its read to its write a dequeue holds its queue, and enqueues of other
+queues go on meanwhile. The engine keeps the held queue's tail in a register
+until the dequeue writes, and every change to the queue in that time goes to
+that register:
+
+- An enqueue of the held queue that read before the dequeue and writes after
+  its read writes as usual, and its slot becomes the tail. The dequeue's
+  write, which comes later, carries it. If the dequeue took the queue's only
+  frame, the dequeue reads the link that the enqueue wrote and writes the
+  enqueue's frame as the head.
+- An enqueue of the held queue that has not yet read waits at the head of the
+  stage until the dequeue has registered its entry. It then writes only the
+  link at the tail and becomes the tail, with no queue_state access of its
+  own. If the dequeue empties the queue, the enqueue becomes its only frame,
+  with no link write, and the dequeue writes it as head and tail.
+- A dequeue that finds its queue empty writes nothing, and an enqueue of that
+  queue reads from the cycle in which the dequeue has registered the entry.
+
+A dequeue signals done with its write, or with its answer when the queue is
 empty.
 
 A slot_link access waits for its macro's arbiter, which grants one of the
 eight engines each cycle, round robin; read data returns in the cycle after
-the grant. An engine asks for a new access only while none of its own is
-out. A link write that finds the request taken waits in a one-entry hold
-register, and an enqueue that would find the hold register full gives way as
-it does to a dequeue. Link writes go out in the order of their enqueues, and
-a dequeue's link read goes only after every link write ahead of it, since one
-of them may be the link that it reads. The scheduler frees a dequeued slot
-only after both its last read grant and the engine's done signal, so no
-engine can still hold a slot that is freed. Because links are written only at
-the tail and read only at the head, and a slot is linked only while it is in
-a queue, no other forwarding is needed. The ordering rules were model-checked
-before the RTL was written (see Model checking).
+the grant. Each engine has one request register toward the arbiters, which
+is loaded again in the cycle of its grant, so an engine can have an access
+granted in every cycle. Link writes that find the register taken wait in
+order in a pending queue of four. An enqueue reads its entry only while the
+pending queue has room for its own link write and those of the enqueues in
+flight, so no enqueue waits at its write. A dequeue's link read goes once the
+link writes that were pending when it registered its entry have gone, since
+one of them may be the link that it reads, and ahead of any written later.
+The scheduler frees a dequeued slot only after both its last read grant and
+the engine's done signal, so no engine can still hold a slot that is freed.
+Because links are written only at the tail and read only at the head, and a
+slot is linked only while it is in a queue, no other forwarding is needed.
+The ordering rules are model-checked (see Model checking).
 
-Operation cost in queue_state cycles: an enqueue 2, a dequeue 2 and an
-enqueue of the queue that a dequeue holds none. A 100G frame takes 18.55
-cycles, so eight 100G ingress ports that send to one egress port use 16 of
-them, and 18 while that port also sends at 100G from queues that differ from
-frame to frame.
+The engine's load is counted in queue_state cycles: an enqueue 2, a dequeue
+2 (1 when it finds its queue empty), and an enqueue that a dequeue takes at
+its tail none. A 100G frame time is 18.55 cycles. Eight 100G ingress ports
+that send to one egress port use 16 of them, and 18 while that port also
+sends at 100G. Each dequeue can add one wait. An enqueue of the held queue
+stops the stage's reads for up to three cycles (the dequeue's read, answer
+and check) and then costs nothing, or up to two cycles when the queue is
+empty and the dequeue costs 1, so the wait adds at most one cycle to the
+count. No other wait leaves queue_state idle while an enqueue waits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load on one engine in a 100G frame time
+     - queue_state cycles
+     - slot_link accesses
+   * - eight 100G enqueues
+     - 16
+     - 8 writes at most
+   * - one 100G dequeue
+     - 2
+     - 1 read at most
+   * - wait for a held queue, at most
+     - 1
+     - none
+   * - total, at most
+     - 19 of 18.55
+     - 9
+
+With every dequeue meeting the wait, the engine falls behind by at most 0.45
+cycles a frame time. It does so only while frames build up at the egress
+port, seven a frame time for eight senders, which lasts at most 340 / 7 =
+48.6 frame times before the slot limit or the free slots stop further
+frames. That is 22 cycles or 11 enqueues, which the four stage entries and
+the two enqueue entries of each port_in hold without ig_ready falling. The
+slot_link accesses of all engines together are at most 16 a frame time, one
+write for each of the eight ingress ports and one read for each of the eight
+egress ports, so even with every slot in one macro the arbiter is busy at
+most 16 of 18.55 cycles, and an engine's nine accesses wait at most for the
+other engines' seven. With fewer senders or without the dequeue the count is
+at most 17 of 18.55.
 
 Calendar scheduler
 ~~~~~~~~~~~~~~~~~~

@@ -73,9 +73,60 @@ trace_of() {
   grep -E '^(Startstate|Rule) ' "$1" | sed -e 's/ fired\.$//' -e 's/^Rule //' | paste -sd ';' | sed 's/;/; /g'
 }
 
+mutate() {
+  python3 - "$@" << 'EOF'
+import sys
+source, target, old, new = sys.argv[1:]
+text = open(source).read()
+found = text.count(old)
+if found != 1:
+    sys.exit(f"{source}: text to change found {found} times")
+open(target, "w").write(text.replace(old, new))
+EOF
+}
+
+# The engine model is also checked at two smaller sizes: one queue with five
+# slots, where the pending link writes can fill their queue, and one queue
+# with four slots, where a liveness failure is found within the limit.
+full_size="  NUM_QUEUES: 2;
+  NUM_SLOTS: 4;
+  NUM_TPNS: 2;
+  STAGE_DEPTH: 4;
+  LINK_DEPTH: 2;
+  LINE_RESETS: true;
+  OTHER_ENGINE: true;"
+links_size="  NUM_QUEUES: 1;
+  NUM_SLOTS: 5;
+  NUM_TPNS: 2;
+  STAGE_DEPTH: 4;
+  LINK_DEPTH: 2;
+  LINE_RESETS: false;
+  OTHER_ENGINE: false;"
+one_queue_size="  NUM_QUEUES: 1;
+  NUM_SLOTS: 4;
+  NUM_TPNS: 2;
+  STAGE_DEPTH: 4;
+  LINK_DEPTH: 2;
+  LINE_RESETS: true;
+  OTHER_ENGINE: true;"
+for size in links one_queue; do
+  name=queue_engine_$size
+  rm -f "$out/$name.m"
+  size_text=${size}_size
+  if ! mutate "$model_dir/queue_engine.m" "$out/$name.m" "$full_size" "${!size_text}"; then
+    fail "$name: FAIL, the size could not be set"
+  fi
+done
+
 # correct models
-for name in slot_protocol queue_engine; do
-  message=$(check_model "$model_dir/$name.m" "$name")
+for name in slot_protocol queue_engine queue_engine_links queue_engine_one_queue; do
+  source=$model_dir/$name.m
+  [ -f "$source" ] || source=$out/$name.m
+  if [ ! -f "$source" ]; then
+    fail "$name: FAIL, no model to check"
+    continue
+  fi
+  message=$(check_model "$source" "$name")
   code=$?
   log=$out/$name.log
   figures=$( [ -f "$log" ] && explored "$log" )
@@ -91,24 +142,14 @@ for name in slot_protocol queue_engine; do
 done
 
 # broken variants, each of which must be caught
-mutate() {
-  python3 - "$@" << 'EOF'
-import sys
-source, target, old, new = sys.argv[1:]
-text = open(source).read()
-found = text.count(old)
-if found != 1:
-    sys.exit(f"{source}: text to change found {found} times")
-open(target, "w").write(text.replace(old, new))
-EOF
-}
-
 check_variant() {
   local model=$1 variant=$2 expected=$3 old=$4 new=$5
   local name=${model}_$variant
   local source=$out/variants/$name.m
+  local base=$model_dir/$model.m
+  [ -f "$base" ] || base=$out/$model.m
 
-  if ! mutate "$model_dir/$model.m" "$source" "$old" "$new"; then
+  if ! mutate "$base" "$source" "$old" "$new"; then
     fail "$name: FAIL, the variant could not be made"
     return
   fi
@@ -159,29 +200,59 @@ check_variant slot_protocol never_reopen \
   "rule \"egress reopens\"${nl}  false & !egress_open"
 
 check_variant queue_engine early_free \
-  'slot freed with a live link|the engine reads links only of slots that it may hold|stale link' \
+  'slot freed with a live link|slot freed with a link write pending|the engine reads links only of slots that it may hold|stale link' \
   "  scheduler.reads_granted := true;${nl}  if scheduler.engine_done then" \
   "  scheduler.reads_granted := true;${nl}  if true then"
 
 check_variant queue_engine sweep_frees_first \
   'slot freed with a live link|the engine reads links only of slots that it may hold|stale link' \
-  "      engine.frame.slot := engine.entry.head;${nl}      engine.state := SWEEP_LINK_WAIT;" \
-  "      engine.frame.slot := engine.entry.head;${nl}      pop_order(q, engine.frame.slot, true);${nl}      release_slot(engine.frame.slot);${nl}      engine.state := SWEEP_LINK_WAIT;"
+  "        link_slot := checked.head;${nl}        mode := SWEEP_LINK;" \
+  "        link_slot := checked.head;${nl}        pop_order(q, checked.head, true);${nl}        release_slot(checked.head);${nl}        mode := SWEEP_LINK;"
 
 check_variant queue_engine stale_head_tpn \
-  'tables hold the queues|wrong TPN|stale head' \
-  "    write_entry(q, engine.link.next, engine.link.next_tpn, engine.entry.tail);" \
-  "    write_entry(q, engine.link.next, engine.entry.head_tpn, engine.entry.tail);"
+  'queue_state write does not hold the queue|wrong slot or TPN' \
+  "      data.head_tpn := next_link.next_tpn;" \
+  "      data.head_tpn := queue_state[q].head_tpn;"
 
 check_variant queue_engine missing_done \
   'does not expect' \
-  "        write_empty(q);${nl}        signal_done();" \
-  "        write_empty(q);"
+  "    if dequeue_write then${nl}      signal_done();" \
+  "    if dequeue_write then"
 
-check_variant queue_engine never_reopen \
+check_variant queue_engine_one_queue never_reopen \
   'liveness property "every frame can drain" violated' \
-  "rule \"egress reopens\"${nl}  !egress_open" \
-  "rule \"egress reopens\"${nl}  false & !egress_open"
+  "    if sweep_pending & !line_reset then" \
+  "    if false & sweep_pending & !line_reset then"
+
+check_variant queue_engine no_bypass \
+  'enqueue works on a stale queue_state entry' \
+  "    if data_forward then${nl}      source := qs_wdata;" \
+  "    if false then${nl}      source := qs_wdata;"
+
+check_variant queue_engine moved_tail_ignored \
+  'queue_state write does not hold the queue|absorb misjudges whether the dequeue empties the queue|tables hold the queues' \
+  "    if tail_moved then${nl}      check_tail := moved_tail;" \
+  "    if false then${nl}      check_tail := moved_tail;"
+
+check_variant queue_engine link_read_early \
+  'dequeue link read goes ahead of a pending write to its link' \
+  "  load_read := now = DEQUEUE_LINK & !link_reading & read_ahead = 0;" \
+  "  load_read := now = DEQUEUE_LINK & !link_reading;"
+
+check_variant queue_engine absorb_empty_linked \
+  'link written at a slot that is not its queue.s tail' \
+  "  link_add := commit_link | (absorb & !absorb_empty);" \
+  "  link_add := commit_link | absorb;"
+
+check_variant queue_engine absorb_empty_no_head \
+  'queue_state write does not hold the queue' \
+  "  write_link := dequeue_write & (!dequeue_clear | absorb);" \
+  "  write_link := dequeue_write & !dequeue_clear;"
+
+check_variant queue_engine_links no_reservation \
+  'pending link queue overflows' \
+  "${nl}                & pending_count + in_flight < LINK_DEPTH;" \
+  ";"
 
 write_status
 echo "status: $verdict ($status_file)"

@@ -501,9 +501,13 @@ var
   pending_pop, pending_push, sweep_step, forward_next, retire, advance: boolean;
   pending_count_next: 0..LINK_DEPTH + 1;
   q: queue_t;
+  link_data: link_t;
+  link_data_now: boolean;
 begin
   now := dequeue;
   read_entry := qs_rdata;
+  link_data := link_rdata;
+  link_data_now := link_data_valid;
   oldest := stage_entry[0];
   if in_flight < stage_count then
     following := stage_entry[in_flight];
@@ -649,12 +653,6 @@ begin
     end;
   end;
   forward_next := read_start & read_now & oldest.queue = following.queue;
-
-  if link_data_valid then
-    next_link := link_rdata;
-  elsif absorb & absorb_empty then
-    next_link := fresh;
-  end;
 
   -- clock edge
   queue_state_edge();
@@ -824,6 +822,11 @@ begin
     data_forward := read_forward;
   end;
   read_forward := forward_next;
+  if link_data_now then
+    next_link := link_data;
+  elsif absorb & absorb_empty then
+    next_link := fresh;
+  end;
   if now = DEQUEUE_DATA | late_next then
     entry := read_entry;
   else
@@ -849,8 +852,12 @@ procedure sweep_cycle(granted: boolean; freed: boolean);
 var
   checked: entry_t;
   q: queue_t;
+  link_data: link_t;
+  link_data_now: boolean;
 begin
   checked := entry;
+  link_data := link_rdata;
+  link_data_now := link_data_valid;
   if mode = SWEEP_DATA then
     entry := qs_rdata;
   else
@@ -858,9 +865,6 @@ begin
   end;
   q := sweep_index;
 
-  if link_data_valid then
-    next_link := link_rdata;
-  end;
   queue_state_edge();
   slot_link_edge(granted);
   link_data_valid := link_req & granted & !link_write;
@@ -940,6 +944,10 @@ begin
   case SWEEP_CLEAR:
     finish_queue();
     mode := RUN;
+  end;
+
+  if link_data_now then
+    next_link := link_data;
   end;
 end;
 

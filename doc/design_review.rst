@@ -92,14 +92,17 @@ run that covers the finding.
        its slot. Two enqueues within three cycles overwrite one link.
      - serious
      - Each queue engine overlaps at most two enqueues, and the second takes
-       the first's write data when both name one queue. An enqueue that
-       writes after a dequeue's read of its queue gives way, an enqueue
-       that gives way has written no queue entry, an enqueue of the queue
-       that a dequeue holds is added at the dequeue's own tail, and the
-       scheduler frees a slot only after the engine has finished its dequeue.
-     - Murphi models of the protocol and of the engine as it was at the
-       review (one operation at a time); bench runs ``queue`` and
-       ``enqueue_rate``
+       the first's write data when both name one queue. From its read to its
+       write a dequeue keeps its queue's tail in a register. An enqueue of
+       that queue that read before the dequeue writes as usual and becomes
+       that tail, and one that has not read writes only the link at the tail
+       and becomes the tail, or the only frame if the dequeue empties the
+       queue. The dequeue writes the tail with the next head. A dequeue's
+       link read goes after the link writes pending at its check, and the
+       scheduler frees a slot only after the engine has finished its
+       dequeue.
+     - Murphi models of the protocol and of the mended engine cycle by
+       cycle; bench runs ``queue`` and ``enqueue_rate``
    * - DR-8
      - Case analysis that held the selected clock gate's enable at 1 left
        port_clk unclocked in the static timer, so about 2,090 line-side
@@ -300,10 +303,11 @@ the sign-off list with the scoreboard and the assertions.
        through the top
      - pass
    * - DR-7
-     - ``make model`` at 86531b4: both models pass and every planted fault
-       is caught; the queue model still describes the engine of Release 1.0,
-       one operation at a time, not the mended engine
-     - pass, on the old engine
+     - ``make model`` with the engine model of the mended engine
+       (*Engine model of the mended queue engine*): both models pass, the
+       engine model at all three sizes (2,422,604 states at the largest),
+       and all 17 variants with a planted fault are caught
+     - pass
    * - DR-8
      - CI step ``early-top`` on a clean clone of commit 6615329, and the
        constrained check of the top's whole run

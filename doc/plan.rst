@@ -832,9 +832,11 @@ OSUs.
 Model checking
 --------------
 
-Two Murphi models checked the slot and queue protocol before the queue
-manager's RTL was written. ``make model`` runs both, and also runs eleven
-deliberately broken variants, each of which must be caught.
+Two Murphi models check the slot and queue protocol. The slot protocol model
+was checked before the queue manager's RTL was written, and the engine model
+follows the mended engine cycle by cycle. ``make model`` runs both, the engine
+model at two more sizes, and 17 deliberately broken variants, each of which
+must be caught.
 
 .. list-table::
    :header-rows: 1
@@ -849,19 +851,66 @@ deliberately broken variants, each of which must be caught.
      - the messages between allocator, writer, queue engine, scheduler and
        free list; a message that a state does not expect is an error
    * - queue_engine.m
-     - 2 ports, 2 queues, 4 slots, 2 TPNs and one competing engine
-     - 889,328
-     - one engine cycle by cycle with its request stage, its queue_state and
-       slot_link tables and nondeterministic link-arbiter waits
+     - 1 port, 2 queues, 4 slots, 2 TPNs, a stage of 4, 2 pending link
+       writes, line resets and one competing engine
+     - 2,422,604
+     - one engine cycle by cycle, with its stage, the queue_state and
+       slot_link tables and their registered pins, and nondeterministic
+       link-grant and free-acknowledge waits
+   * - queue_engine.m, second size
+     - 1 port, 1 queue, 5 slots, 2 TPNs, a stage of 4, 2 pending link
+       writes, no line reset and no competing engine
+     - 168,979
+     - the same, with enough frames in one queue for the pending link writes
+       to fill their queue
+   * - queue_engine.m, third size
+     - 1 port, 1 queue, 4 slots, 2 TPNs, a stage of 4, 2 pending link
+       writes, line resets and one competing engine
+     - 179,660
+     - the same, and the variant that never reopens the egress
 
-Both check in every state that each slot has exactly one owner (the free
-list, a writer, a request in flight, one queue position, the scheduler or an
-engine), that frames leave a queue in enqueue order, that the sweep frees
-only frames queued when the line reset began, that no state deadlocks, and
-that every state can drain to all slots free with the egress open. The engine
-model also checks that each value read from the tables is the one last
-written. Slots are a symmetric type, which keeps the engine model at four
-slots within five minutes.
+In the engine model one firing of the clock rule is one core cycle. The
+queue_state macro is a table behind registered pins whose read data returns
+in the next cycle, so an enqueue's read and its write two cycles later are
+separate steps, and a dequeue's read or another enqueue's read can fall
+between them. The model holds the request stage with its in-flight entries,
+the two overlapping enqueues with the bypass, the deferred and late writes,
+the dequeue's states with the moved tail and both kinds of absorb, the release
+of a queue that a dequeue finds empty, the slot_link request register, the
+pending link writes with their order and the reservation, and the sweep. A
+link grant can come in any cycle in which the engine asks, and a free
+acknowledge in any cycle from the one after the request, as the allocator
+gives it. The sweep relies on that gap, since it takes the next slot from the
+link register in the acknowledge cycle. With an acknowledge allowed in the
+request cycle, the model finds the sweep following a link that has not yet
+been registered. Ports, the scheduler, line resets and the competing engine
+act between cycles.
+
+Both models check in every state that each slot has exactly one owner (the
+free list, a writer, a request in flight, one queue position, the scheduler
+or an engine), that frames leave a queue in enqueue order, that the sweep
+frees only frames queued when the line reset began, and that every state can
+drain to all slots free with the egress open. The engine model keeps a
+reference copy of the queues and checks against it every value that the
+engine reads or writes: a dequeue's queue_state read, the entry from which an
+enqueue writes (read or bypassed), every queue_state write, every link write
+(only at the tail of the queue that it extends) and every link read. Between
+operations it checks the tables as a whole, counting link writes that still
+wait. It also checks that a dequeue's link read never finds a write to that
+link still pending, that the pending link writes never overflow their queue,
+and that no slot is freed while a link write to it waits. A decision taken on
+a register that holds no value is an error. Slots are a symmetric type.
+
+The pending link queue has two entries in the model, not four, because two
+is the least depth at which the reservation lets two enqueues be in flight.
+A link is written only at a slot that has a successor, so with four slots
+the two entries cannot fill. The second size has five slots and fills them,
+and it leaves out line resets and the competing engine to stay small. With
+two queues at five slots the check took 359 s, over the run's limit of
+300 s. At the first size the check takes about three minutes with two
+threads, most of it in the liveness pass. A variant that never reopens the
+egress leaves most states unable to drain, and that pass did not end within
+the limit at the first size, so this variant runs at the third.
 
 The models settled these rules:
 
@@ -882,13 +931,36 @@ The models settled these rules:
 - The engine signals done after every dequeue, an empty one included, and
   answers a scheduler's next dequeue only after that done.
 
-The models leave out core reset and queue initialization, the overlap of
-enqueues and dequeues in an engine (the engine model runs one operation at a
-time), fairness and latency bounds of the arbiters (waits are unbounded), the frame counts against
-the slot limits of other egress ports, the mapping of slots to link macros,
-the calendar and the credits. No counterexample was found on the correct
-models. The bench's queue run holds the directed cases that the broken
-variants would fail.
+The engine model shows that the mended engine's rules in Queue engines hold
+at its sizes, and that each of the following is needed, since its variant
+is caught:
+
+- The second of two overlapping enqueues of one queue takes the first's write
+  data. From the macro's data it writes a stale head and tail.
+- A dequeue takes the moved tail at its check. Without it, a dequeue that
+  took the only frame takes the queue for empty, and the enqueue's frame is
+  lost.
+- A dequeue's link read waits for the link writes pending at its check,
+  one of which can be the link that it reads.
+- An enqueue absorbed into a queue that the dequeue empties writes no link
+  and is written as head and tail. Its link write would land at the dequeued
+  slot, and without the head write the queue is written empty.
+- An enqueue reads only while the pending link queue has room for its own
+  write and those of the enqueues in flight. Without that the queue
+  overflows.
+
+The models leave out core reset and queue initialization, the upper base
+bits, the mapping of slots to link macros, the calendar, the credits, the
+frame counts against the slot limits of other egress ports and the cycle
+counts given in Queue engines. Requests enter the stage between cycles, any
+number in one cycle, which covers every order that the port round robin can
+give. Arbiter waits are unbounded and the link round robin is not modelled,
+so any grant order is covered but no latency bound is checked. The scheduler
+takes the answer and the done signal in the cycle in which they are set, a
+cycle early, which only frees slots sooner. The model's sweep goes back to
+the run state after every queue, as the engine does whenever a request
+waits, and it reads no entry ahead of its check. No counterexample was found
+on the correct models.
 
 Memories
 --------

@@ -151,8 +151,10 @@ recorded with the top's new layout.
 Open
 ----
 
-- The model of the engine was brought to the mended engine afterwards
-  (*Model of the queue engine pipeline*).
+- The Murphi model of the engine was brought to the mended engine
+  afterwards and finds no counterexample (*Engine model of the mended queue
+  engine*). It leaves out the round robins and the cycle counts, so the
+  count of 19 of 18.55 cycles is not model-checked.
 - The count in the specification is a bound by reasoning, with the waits
   measured in the runs above. No run drives the pattern that makes every
   dequeue meet a held-queue wait.

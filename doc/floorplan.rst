@@ -347,6 +347,32 @@ of that multiplexer's registers, and a line input missed setup by 34.3 ps
 (*Static IR drop at the top: clock gates and a grid sized for the current*,
 section Sixth grid).
 
+Each port clock passes four cells of its multiplexer: the two clock gates
+(``ICGx1``), the join (``OR2x2``) and the scan multiplexer (``AO22x2``). The
+limit of 572 ps leaves 0.4 ps for the difference between the rise and the
+fall over the whole path, and each of these cells moves that difference by
+0.5 to 3 ps, by its size, its threshold flavor and its load. The flow
+therefore holds the path to one form on every port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - held as
+   * - cells
+     - the join and the scan multiplexer in SLVT (``OR2x2``, ``AO22x2``), the
+       gates as synthesized, all dont_touch from the clock tree stage on
+   * - place
+     - the four cells gathered at the scan multiplexer before legalization
+   * - gate inputs
+     - on the rate-clock port's own net, never behind a tree buffer
+   * - load
+     - the tree's first buffer of the port clock beside the scan
+       multiplexer, in the fence
+
+The figures behind each row are in *Port clock phase and route overflow of
+the mended top*.
+
 Macros
 ~~~~~~
 

@@ -323,3 +323,123 @@ proc report_hierarchy_clock {file corner partition_reports clock_map} {
   }
   close $channel
 }
+
+# clock-path cells of each rate-clock multiplexer, in the order of clock_mux_cells, the one that
+# drives the port clock last: {prefix {inst ...} ...}
+proc clock_mux_paths {cells} {
+  set block [ord::get_db_block]
+  set output [lindex $cells end-1]
+  set paths {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match u_clkmux*/$output $name]} continue
+    set prefix [string range $name 0 end-[string length /$output]]
+    set path {}
+    foreach {suffix master} $cells {
+      set cell [$block findInst $prefix/$suffix]
+      if {$cell eq "NULL"} {
+        error "no $prefix/$suffix"
+      }
+      lappend path $cell
+    }
+    dict set paths $prefix $path
+  }
+  if {![dict size $paths]} {
+    error "no rate-clock multiplexer with $output"
+  }
+  return $paths
+}
+
+proc keep_clock_mux_cells {cells} {
+  set kept 0
+  dict for {prefix path} [clock_mux_paths $cells] {
+    foreach inst $path {suffix master} $cells {
+      if {$master ne "" && [[$inst getMaster] getName] ne $master} {
+        replace_cell [get_full_name [get_cells $prefix/$suffix]] $master
+      }
+      set_dont_touch [get_cells $prefix/$suffix]
+      incr kept
+    }
+  }
+  log_step "$kept clock-path cells of the rate-clock multiplexers kept as set"
+}
+
+# The cells of one multiplexer lay up to 20 um apart, and behind a long wire the weak ICGx1 lagged
+# its fall by up to 1 ps less than where the cells stood together. Each path is gathered at its
+# output cell before legalization.
+proc gather_clock_mux_cells {cells} {
+  dict for {prefix path} [clock_mux_paths $cells] {
+    set location [[lindex $path end] getLocation]
+    foreach inst [lrange $path 0 end-1] {
+      $inst setLocation {*}$location
+    }
+  }
+  log_step "clock-path cells of [dict size [clock_mux_paths $cells]] multiplexers gathered at their outputs"
+}
+
+# The fence keeps the tree builder's first buffer on each port clock outside it, 10 to 35 um from
+# the multiplexer, and the longer that wire the earlier the multiplexer's output falls (1.5 ps at SS
+# over 34 um). Each such buffer joins the fence beside its multiplexer's output cell.
+proc hold_port_clock_roots {cells group_name} {
+  set group [[ord::get_db_block] findGroup $group_name]
+  if {$group eq "NULL"} {
+    error "no group $group_name"
+  }
+  set moved 0
+  dict for {prefix path} [clock_mux_paths $cells] {
+    set output [lindex $path end]
+    set net [[$output findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![is_clock_buffer $inst]} continue
+      $inst setLocation {*}[$output getLocation]
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+      }
+      incr moved
+    }
+  }
+  log_step "$moved first buffers of the port clocks held beside their multiplexers"
+}
+
+# The tree builder put the gates of three multiplexers behind the first buffer of their rate clock,
+# whose sharp edge turned the fall lag at the gate from -2.1 to +0.9 ps at SS and left their low
+# phases at 569.5 to 570.2 ps. Every gate's clock input is put back on its rate-clock port's net.
+proc keep_gates_on_port_nets {cells} {
+  set moved 0
+  dict for {prefix path} [clock_mux_paths $cells] {
+    foreach inst $path {
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL"} continue
+      set net [$clock getNet]
+      set root [port_net_above $net]
+      if {$root ne $net} {
+        # a dont_touch instance keeps its connections, so the mark is lifted for the move
+        $inst setDoNotTouch 0
+        $clock disconnect
+        $clock connect $root
+        $inst setDoNotTouch 1
+        incr moved
+      }
+    }
+  }
+  log_step "$moved multiplexer gates put back on their rate-clock port nets"
+}
+
+# the net of the port that drives a net through buffers alone
+proc port_net_above {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      error "[$net getName] is not driven from a port through buffers"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}

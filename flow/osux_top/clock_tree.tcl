@@ -77,9 +77,13 @@ set_wire_values
 restrict_cells
 estimate_parasitics -placement
 
+keep_clock_mux_cells $clock_mux_cells
+gather_clock_mux_cells $clock_mux_cells
+
 set sram_clocks [detach_sram_clocks [sram_masters]]
 # options of the tree builder that bound skew come from the make include
 clock_tree_synthesis -buf_list $clock_buffers {*}[setting PNR_CTS_ARGS]
+keep_gates_on_port_nets $clock_mux_cells
 order_scan_chains_by_leaf $report_dir/scan_order.tsv
 attach_sram_clocks $sram_clocks $sram_clock_buffer $sram_clock_gate
 thin_chains [port_names {otu4_clk_* otu2_clk_*}] $rate_chain_buffer $rate_chain_padding
@@ -87,6 +91,7 @@ if {$edge_fixes} {
   fence_rate_trees [port_names {otu4_clk_* otu2_clk_*}] clock_muxes
   keep_clock_buffers_off_macro_edges [concat $clock_buffers $sram_clock_buffer] [expr {2 * $macro_halo}]
 }
+hold_port_clock_roots $clock_mux_cells clock_muxes
 detailed_placement
 
 # port budgets count from the mean register arrival once the tree stands

@@ -73,6 +73,12 @@ set sram_open_halo 0.54
 # clock multiplexers beside the rate-clock pins, west of the keep-out
 set clock_pin_span 43.2
 set clock_mux_pattern {^u_clkmux[0-9]+/}
+# Clock-path cells of each multiplexer, from the rate clocks to the port clock, with the cell each one
+# keeps (empty: the netlist's). On the layout of 86531b4 the repair after the tree sized six of the
+# eight joins up to OR2x6, whose fall lags its rise by 2 ps more at TT and FF than the OR2x2 that the
+# release layout kept, and those low phases fell to 571.7 ps. The cells of the release layout are put
+# in before the tree is built and marked dont_touch.
+set clock_mux_cells {u_gate_otu4/u_icg {} u_gate_otu2/u_icg {} u_or/u_cell OR2x2_ASAP7_75t_SL u_scan_mux/u_cell AO22x2_ASAP7_75t_SL}
 
 # scan: the pclk flops have a chain of their own, because a lockup latch on a shared chain left a
 # core_clk to pclk path into the first pclk flop that the functional modes time

@@ -620,7 +620,10 @@ that it leaves with violations are routed again in the ECO stage, and the
 routed layout's router violations decide (0 on that layout). The global route stage writes the overflow
 after repair to ``reports/overflow.txt``, from the markers of the second
 route alone, since the router's report would otherwise repeat the first
-route's markers when the second leaves none.
+route's markers when the second leaves none. Where that route overflows, the
+stage routes once more, and keeps the new route only if it overflows less:
+the router starts it from the history of the one before and ends after the
+same rounds, so it can land higher.
 
 Repairs after the tree see modes ``otu4`` and ``scan`` at SS and FF. The top
 repairs hold without a margin, since any margin buys thousands of buffers on

@@ -44,24 +44,37 @@ proc route_overflow {report} {
   return $overflow
 }
 set overflow [route_overflow $report_dir/congestion_repaired.rpt]
+report_design_area
+record_stage 8_global_route
+save_stage 8_global_route
 
 # A residue of a few tracks after repair is routed again with more rounds of rip-up and reroute
 # before detailed routing may start; the new netlist left one track on M3 beside the east slot links.
+# The router ends after the same 26 rounds either way, but from the history of the route before, so
+# the new route lands elsewhere: 20 then 26 tracks and 25 then 33 on the layouts with the
+# multiplexers' cells kept. It replaces the saved route only where it overflows less.
 if {$overflow > 0} {
   log_step "global routes after repair overflow by $overflow tracks, routed again"
   set markers [[ord::get_db_block] findMarkerCategory "Global route"]
   if {$markers ne "NULL"} {
     odb::dbMarkerCategory_destroy $markers
   }
-  global_route -verbose -congestion_iterations 200 -congestion_report_file $report_dir/congestion_repaired.rpt
-  estimate_parasitics -global_routing
-  set overflow [route_overflow $report_dir/congestion_repaired.rpt]
+  file delete $report_dir/congestion_retried.rpt
+  global_route -verbose -congestion_iterations 200 -congestion_report_file $report_dir/congestion_retried.rpt
+  set retried [route_overflow $report_dir/congestion_retried.rpt]
+  if {$retried < $overflow} {
+    file delete $report_dir/congestion_repaired.rpt
+    if {[file exists $report_dir/congestion_retried.rpt]} {
+      file rename $report_dir/congestion_retried.rpt $report_dir/congestion_repaired.rpt
+    }
+    set overflow $retried
+    record_stage 8_global_route
+    save_stage 8_global_route
+  } else {
+    log_step "routed again: $retried tracks, so the saved route stands"
+  }
 }
 set channel [open $report_dir/overflow.txt w]
 puts $channel $overflow
 close $channel
 log_step "global routes after repair overflow by $overflow tracks"
-report_design_area
-
-record_stage 8_global_route
-save_stage 8_global_route

@@ -479,3 +479,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0 (router); drc passed
      - 27,623 (flow)
      - *Whole sign-off of the mended layouts*
+   * - clock paths of the rate-clock multiplexers held to one form, and the global route made again kept only where lower (netlist of 86531b4)
+     - top
+     - routed and extracted in the flow; rate switch at SS, TT and FF
+     - +16.3 (flow, SS)
+     - 0
+     - +5.5 (flow, FF)
+     - 17
+     - 0
+     - 27,405
+     - *Port clock phase and route overflow of the mended top*

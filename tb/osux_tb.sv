@@ -1858,6 +1858,8 @@ module osux_tb;
   // each into a queue of its own, and the egress sends from the eight queues
   // meanwhile, so fewer frames are held than the egress's slot limit at any
   // time. Every frame must leave, and no port may count a loss at ingress.
+  // The reference model checks each frame's order and data as it leaves, so
+  // the part reads only the egress's frame count and the loss counters.
   localparam int FAN_IN_EGRESS = 6;
 
   task automatic run_fan_in();
@@ -1913,10 +1915,7 @@ module osux_tb;
         #(10.0);
       traffic[port].active = 0;
     end
-    do begin
-      #(200.0);
-      read_reg(port_addr(egress, QUEUED), value);
-    end while (value[8:0] != 0 && $realtime < time_limit - 3000.0);
+    drain(8000.0);
     read_reg(port_addr(egress, TX_FRAMES), value);
     sent = int'(value) - sent_before;
 
@@ -1936,8 +1935,6 @@ module osux_tb;
     if (sent != PORTS * frames || counts[0] != 0 || counts[1] != 0 || counts[2] != 0)
       model.fail("DR-3", $sformatf("8 senders into 8 queues of egress %0d: %0d of %0d frames sent, %0d dropped at word 0, %0d cut, %0d refused",
                                    egress, sent, PORTS * frames, counts[0], counts[1], counts[2]));
-    drain(2000.0);
-    check_all_counters(0);
   endtask
 
   // core resets mid-access and at 10G

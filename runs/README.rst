@@ -489,3 +489,13 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 27,405
      - *Port clock phase and route overflow of the mended top*
+   * - layout of the mended RTL with the flow above, at 6cbacd4 (3 and 6 threads give the same DEF)
+     - top
+     - routed and extracted in the flow; rate switch at SS, TT and FF (570.3, 571.8, 571.9 ps)
+     - +13.6 (flow, SS)
+     - 0
+     - +7.7 (flow, FF)
+     - 17
+     - 0
+     - 28,422
+     - *Port clock phase and route overflow of the mended top*

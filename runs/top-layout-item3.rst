@@ -322,3 +322,57 @@ Open and unchecked
   since its layout is unchanged.
 - The partition pins are not judged, and read 558.8 to 565.2 ps low, as on
   earlier layouts.
+
+The layout of the mended RTL
+----------------------------
+
+The queue engine's mend (*Eight senders into eight queues of a sending
+egress*) changed the top's netlist to MD5 e18e2439 (29,877 registers). Main
+built its layout at commit 6cbacd4 with the flow above, once at 3 threads as
+CI does and once at 6 threads; both gave the routed DEF MD5 6279afb3. The
+same netlist through the flow of 30311bf, as a trial to global routing, had
+25 tracks of overflow and +19.4 ps of setup on core_clk there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Release 1.0 (b6d11d0)
+     - 86531b4
+     - 6cbacd4
+   * - overflow after repair (tracks)
+     - 21
+     - 29
+     - 17 (26 in the first route after repair, which was replaced)
+   * - router violations, detailed route and ECO
+     - 3 and 0
+     - 0 and 0
+     - 0 and 0
+   * - worst setup at SS, flow final (ps)
+     - +13.7
+     - +2.0
+     - +13.6 (otu4_clk_4), +25.5 on core_clk
+   * - worst hold at FF, flow final (ps)
+     - +2.3
+     - +5.1
+     - +7.7
+   * - shortest phase at SS, TT, FF (ps, rate-sim-sdf)
+     - 570.2, 571.8, 571.8
+     - 570.0, 571.7, 571.7
+     - 570.3, 571.8, 571.9
+
+Every frame passed at SS, TT and FF. At SS five ports fall under 572 ps
+(port 6 high at 570.3, ports 0, 2, 3 and 4 from 571.0 to 571.8), at TT four
+(ports 1, 3, 6 and 7, the shortest low at 571.8) and at FF port 6 alone
+(571.9 high)::
+
+  ratesim mux: port 6: 44187 phases, shortest high 570.3 ps, shortest low 574.5 ps, ... FAIL   (SS)
+  ratesim mux: port 7: 45495 phases, shortest high 573.0 ps, shortest low 571.8 ps, ... FAIL   (TT)
+  ratesim mux: port 6: 44163 phases, shortest high 571.9 ps, shortest low 572.9 ps, ... FAIL   (FF)
+  RATESIM PHASES FAIL at the multiplexer outputs
+
+The new netlist thus returns the figures to those of Release 1.0 and a
+little above, with fewer tracks of overflow, but it reaches neither 572 ps
+nor 0 tracks. Port 6 at SS is 1.0 ps below the worst port of the trial
+layouts above, which points again at placement and at the port net that
+the constraints' driver feeds.

@@ -253,6 +253,23 @@ The drifting set ``same`` at seed 0, which dropped one frame on the read
 path's branch, passes here with no drop. The core period stayed at the
 delivered 0.7407 ns; the sets at 0.80 ns were not run again.
 
+Sweep on the mended queue engine
+--------------------------------
+
+The queue engine's fan-in mend (*Eight senders into eight queues of a
+sending egress*) changed when enqueue reads run beside dequeues, so the whole
+sweep ran again on the RTL of commit 6cbacd4, on the bench that
+``tb/run_bench.sh`` built from it (``READ_RATE_BUILD=0
+READ_RATE_JOBS=3 READ_RATE_DRIFT_SEEDS="0 1 2 3 4 5 6 7"
+scripts/read_rate/sweep.sh``)::
+
+  216 passed, 0 failed
+
+The 144 sets with fixed phases pass at 11.999 port cycles a frame at worst
+and the 72 drifting sets at 12.004, with no underrun, LIMIT_DROPS or
+RX_FULL_DROPS, and the same 19 calendar idles in the ``same`` sets as on the
+merged RTL. The sets at 0.80 ns were not run.
+
 Left open and unchecked
 -----------------------
 

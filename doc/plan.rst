@@ -743,7 +743,10 @@ sends at 100G. Each dequeue can add one wait. An enqueue of the held queue
 stops the stage's reads for up to three cycles (the dequeue's read, answer
 and check) and then costs nothing, or up to two cycles when the queue is
 empty and the dequeue costs 1, so the wait adds at most one cycle to the
-count. No other wait leaves queue_state idle while an enqueue waits:
+count. The only other wait that leaves queue_state idle while an enqueue
+waits is for room in the pending link queue, which needs four link writes
+held at their macro; the arbiter's load below keeps that short, and no
+bench run has met it:
 
 .. list-table::
    :header-rows: 1

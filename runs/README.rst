@@ -499,3 +499,23 @@ stage. The records beside this file give the paths, causes and fixes.
      - 0
      - 28,422
      - *Port clock phase and route overflow of the mended top*
+   * - partition's whole sign-off with ``--record`` on the bench of 6cbacd4 (layout of 1ef29cb)
+     - partition
+     - SIGNOFF PASS, 27 checks (1 h 46 min); 6.76 mW
+     - +69.8 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - \-
+     - 0
+     - 4,132 (sign-off)
+     - *Whole sign-off of the mended layouts*
+   * - top's sign-off slack and electrical checks on the layout of 6cbacd4
+     - top
+     - slack 60 of 60, electrical 19 of 19 (``--only``; whole run not made)
+     - +19.4 (sign-off, SS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 17
+     - 0 (router)
+     - 28,422 (flow)
+     - *Whole sign-off of the mended layouts*

@@ -259,3 +259,56 @@ Not run on these layouts
 - The netlist rate switch (``make rate-sim-sdf``) was not run again: its
   figures in *Top layout with the six RTL mends* come from the same routed
   DEF files, and its phases still miss (README, Open).
+
+Layout of the last two mends
+----------------------------
+
+The queue engine's fan-in mend, the scan exit of the phase assertion and
+the flow's multiplexer and global route changes gave the top a new layout
+at commit 6cbacd4 (routed DEF MD5 6279afb3; *Port clock phase and route
+overflow of the mended top*). The partition's netlist and layout are those
+above. What ran on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run -j 4 --record signoff/osux_port.toml``, beside CI and
+       the top's slack run, 1 h 46 min
+     - ``SIGNOFF PASS osux_port: 27 passed; not applicable: frozen, macros,
+       antenna, rebuilt, levels, faults, record``; bench 10 of 10 items on
+       the bench with the parts fan_in and scan exit; its 19 figures are
+       those already in runs/signoff.csv, so the file is unchanged
+   * - ``signoff run -j 4 signoff/osux_top.toml --only slack,electrical``,
+       1 h 6 min
+     - ``PASS electrical 19 of 19 items``, ``PASS slack 60 of 60 items``,
+       ``setup_slack_ns=0.019424 hold_slack_ns=0.007447`` (setup at SS in
+       otu4 on tx4_ready into partition 4, +26.3 ps in otu2; hold at FF in
+       u_port_in6)
+   * - ``signoff run -j 4 signoff/osux_top.toml --only
+       drc,lvs,grid,macros,ir,power``, 1 h 8 min
+     - drc 3 of 3, lvs 7 of 7, grid 7 of 7, macros 15 of 15, power 20 of
+       20 and ir 2 of 2 items; static drop 2.03% on VDD (14.2 mV) and
+       1.81% on VSS (12.7 mV) at 455 mW, against 2.4%
+   * - ``signoff run -j 4 signoff/osux_top.toml --only
+       size,structure,placement,equiv,rtl,crossings,gatesim,routing``
+     - size 2 of 2, structure 7 of 7, equiv 6 of 6, rtl 6 of 6, placement
+       4 of 4, crossings 13 of 13 and gatesim 24 of 24 items in 45 min;
+       routing had not ended when these records were written
+   * - ``signoff run -j 2 signoff/osux_top.toml --only lock,design,bench``
+     - bench 33 of 33 items, ``note: the runs took 41 s in all; over 40 s
+       makes gatesim and mutants slow``
+   * - ``make ci``, clean clone of 6cbacd4, empty HOME, beside the
+       partition's whole run and the top's slack run
+     - ``14 passed, 0 failed``, ``CI took 61 min``; routed DEF files
+       6279afb3 and e636d78f; coverage of the top 99.494% of lines and
+       98.992% of branches; mutants 29 of 30 (all) and 18 of 20 (control)
+       with survivors 4, 97 and 104
+
+The top's whole run on this layout was not made: it takes about six hours
+(6 h 11 min on 86531b4), and its record check will need ``--record``,
+because the bench now prints the figures of the part fan_in. Of its checks,
+sdc, clocks, constrained and exceptions have not run on this layout, and
+routing had not ended; the router violations of the routed top (0) and the
+floorplan targets were checked by CI's own steps.

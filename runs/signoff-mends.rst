@@ -294,8 +294,8 @@ above. What ran on this build:
    * - ``signoff run -j 4 signoff/osux_top.toml --only
        size,structure,placement,equiv,rtl,crossings,gatesim,routing``
      - size 2 of 2, structure 7 of 7, equiv 6 of 6, rtl 6 of 6, placement
-       4 of 4, crossings 13 of 13 and gatesim 24 of 24 items in 45 min;
-       routing had not ended when these records were written
+       4 of 4, crossings 13 of 13, gatesim 24 of 24 and routing 6 of 6
+       items, in 59 min
    * - ``signoff run -j 2 signoff/osux_top.toml --only lock,design,bench``
      - bench 33 of 33 items, ``note: the runs took 41 s in all; over 40 s
        makes gatesim and mutants slow``
@@ -309,6 +309,4 @@ above. What ran on this build:
 The top's whole run on this layout was not made: it takes about six hours
 (6 h 11 min on 86531b4), and its record check will need ``--record``,
 because the bench now prints the figures of the part fan_in. Of its checks,
-sdc, clocks, constrained and exceptions have not run on this layout, and
-routing had not ended; the router violations of the routed top (0) and the
-floorplan targets were checked by CI's own steps.
+sdc, clocks, constrained and exceptions have not run on this layout.

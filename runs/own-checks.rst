@@ -59,3 +59,24 @@ The floorplan case moves partition 0 five micrometres east in a copy of the
 placed top DEF, which widens its channel to the west die edge past 12 um. The
 four-state reset simulation has bad inputs of its own in
 ``scripts/xcheck/run_xcheck.sh``.
+
+CI's disk checks
+----------------
+
+CI (``.ci/run``) stops before its first step when ``build/`` has less free
+space than ``CI_MIN_FREE_GB`` (20 GB unless set), and fails a step whose exit
+status was not written, as on a full disk, once the step's shell has ended.
+``scripts/ci_disk_cases.sh`` runs ``.ci/run`` with a need of 1,000,000 GB,
+and a copy of it whose only steps are one that fills a 4 MB tmpfs under
+``build/`` and one that comes after it. The second case mounts a tmpfs, so it
+runs as root and is not part of CI. Its run on the commit that added the
+checks gave:
+
+.. code-block:: text
+
+   CAUGHT low_free (exit 1): FAIL: build/ has 93 GB free, less than the 1000000 GB that CI needs
+   CAUGHT disk_full (exit 1): FAIL fill (no exit status written after 5 s, 0 GB free under build/)
+   2 caught, 0 missed
+
+The second case also checks that the step after the full disk is failed as
+not run.

@@ -648,13 +648,14 @@ than 0.5 ps, or if a figure or the reference cannot be read. The reference is
 from the sign-off reports of the runs it names, or the fresh reports of the
 levels (``VIEWS_REFERENCE``), which ``make signoff`` passes.
 
-The read-back ran on the layouts of b6d11d0 (top) and 1ef29cb (partition)
-against ``scripts/views/reference.tsv``, which now holds the partition's
-whole sign-off run on the rebuild at 35edd29 and the top's fourth whole
-sign-off run. All 36 figures agreed within 0.0005 ps, the rounding of
-sign-off's figures to 1 fs; ``build/views/readback/summary.tsv`` lists them.
-Against the previous reference (the top's ``--only`` run on the layout of
-d6b3cd5) 13 of the 36 figures were more than 0.5 ps off, as they should be
+The read-back ran on the layouts of 6cbacd4 (top) and 1ef29cb (partition)
+against the reports of their whole sign-off runs, the top's at commit
+4d16baf and the partition's on the bench of 6cbacd4, which
+``scripts/views/reference.tsv`` now holds. All 36 figures agreed within
+0.0005 ps, the rounding of sign-off's figures to 1 fs;
+``build/views/readback/summary.tsv`` lists them. When the views of the
+layout of b6d11d0 were read back against the reference of the layout of
+d6b3cd5, 13 of the 36 figures were more than 0.5 ps off, as they should be
 on another layout.
 
 .. list-table:: Worst setup at SS and hold at FF, sign-off and read back (ps)
@@ -680,22 +681,22 @@ on another layout.
      - 4.6014
    * - osux_top
      - otu4
-     - 16.801
-     - 16.8007
-     - 4.617
-     - 4.6174
+     - 19.424
+     - 19.4246
+     - 7.447
+     - 7.4471
    * - osux_top
      - otu2
-     - 16.801
-     - 16.8007
-     - 4.617
-     - 4.6174
+     - 26.324
+     - 26.3242
+     - 7.447
+     - 7.4471
    * - osux_top
      - scan
-     - 402.651
-     - 402.6511
-     - 4.617
-     - 4.6174
+     - 393.187
+     - 393.1869
+     - 7.447
+     - 7.4471
 
 The check is seen to fail on bad inputs with ``make views-bad``: constraints
 written with another corner's clock arrivals, a missing or incomplete

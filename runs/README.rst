@@ -511,11 +511,21 @@ stage. The records beside this file give the paths, causes and fixes.
      - *Whole sign-off of the mended layouts*
    * - top's sign-off slack and electrical checks on the layout of 6cbacd4
      - top
-     - slack 60 of 60, electrical 19 of 19 (``--only``; whole run not made)
+     - slack 60 of 60, electrical 19 of 19 (``--only``, before the whole run below)
      - +19.4 (sign-off, SS)
      - 0
      - +7.4 (sign-off, FF)
      - 17
      - 0 (router)
      - 28,422 (flow)
+     - *Whole sign-off of the mended layouts*
+   * - top's whole sign-off with ``--record`` on the layout of 6cbacd4, run at 4d16baf
+     - top
+     - SIGNOFF PASS, 29 checks (5 h 44 min); ir 2.03% VDD, 1.81% VSS at 454.7 mW; views read back 36 of 36
+     - +19.4 (sign-off, SS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 17
+     - 0 (router); drc passed
+     - 27,603 (sign-off)
      - *Whole sign-off of the mended layouts*

@@ -306,7 +306,70 @@ above. What ran on this build:
        98.992% of branches; mutants 29 of 30 (all) and 18 of 20 (control)
        with survivors 4, 97 and 104
 
-The top's whole run on this layout was not made: it takes about six hours
-(6 h 11 min on 86531b4), and its record check will need ``--record``,
-because the bench now prints the figures of the part fan_in. Of its checks,
-sdc, clocks, constrained and exceptions have not run on this layout.
+CI on a clean clone of fcddedb, which added CI's own disk checks and changed
+nothing that the layouts read, passed 14 of 14 steps in 60 minutes beside
+the top's whole run below, with the same routed DEF files (6279afb3 and
+e636d78f), coverage and mutant survivors.
+
+The top's whole run on this layout was made on the same build at commit
+4d16baf (``signoff run -j 8 --record signoff/osux_top.toml``), with
+``--record`` since the bench now prints the figures of the part fan_in. It
+ended after 5 h 44 min with::
+
+  SIGNOFF PASS osux_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its checks, in the order they ended::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 62 s
+  PASS  structure    7 of 7 items passed, 97 s
+  PASS  design       14 of 14 items passed, 103 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  rtl          6 of 6 items passed, 980 s
+  PASS  equiv        6 of 6 items passed, 1015 s
+  PASS  bench        33 of 33 items passed, 1019 s
+  PASS  coverage     3 of 3 items passed, 1024 s
+  PASS  lvs          7 of 7 items passed, 3260 s
+  PASS  grid         7 of 7 items passed, 3434 s
+  PASS  gatesim      24 of 24 items passed, 3454 s
+  PASS  placement    4 of 4 items passed, 3540 s
+  PASS  crossings    13 of 13 items passed, 3667 s
+  PASS  mutants      2 of 2 items passed, 4727 s
+  PASS  drc          3 of 3 items passed, 4938 s
+  PASS  parasitics   3 of 3 items passed, 8174 s
+  PASS  electrical   19 of 19 items passed, 8175 s
+  PASS  slack        60 of 60 items passed, 8181 s
+  PASS  corners      14 of 14 items passed, 8182 s
+  PASS  power        20 of 20 items passed, 8565 s
+  PASS  ir           2 of 2 items passed, 12380 s
+  PASS  clocks       15 of 15 items passed, 19797 s
+  PASS  exceptions   3 of 3 items passed, 19798 s
+  PASS  constrained  26 of 26 items passed, 19798 s
+  PASS  sdc          47 of 47 items passed, 19800 s
+  PASS  macros       15 of 15 items passed, 19873 s
+  PASS  routing      6 of 6 items passed, 20656 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       29 figures were written to runs/signoff.csv, not compared
+
+Its figures (``setup_slack_ns=0.019424 hold_slack_ns=0.007447
+power_mw=454.75``, the bench's ``bench_fan_in_sent=336
+bench_fan_in_full_drops=0 bench_fan_in_aborts=0 bench_fan_in_limit_drops=0``)
+are those of the ``--only`` runs above: setup +19.4 ps at SS in otu4 (+26.3
+ps in otu2), hold +7.4 ps at FF, static drop 2.03% on VDD (14.2 mV) and
+1.81% on VSS (12.7 mV). Against the run on 86531b4, runs/signoff.csv gains
+the four fan_in figures and changes cell area (27,602.5 um2, was 26,804.1),
+wire length, power, slack, synthesized cells (105,804) and timed endpoints.
+The bench check noted ``the runs took 42 s in all; over 40 s makes gatesim
+and mutants slow``. The mutant survivors are 4, 97 and 104, as in CI. The
+timing audits (clocks, exceptions, constrained, sdc) again ran one mode at a
+time, 53 to 69 minutes each, and set the run's length.
+
+The hand-off views were written from this build (``make -j 3 views``, 23
+minutes) and read back against the reports of this run and of the
+partition's run above (``make views-check VIEWS_REFERENCE=...``): 36 of 36
+figures within 0.5 ps, the largest difference 0.0005 ps.
+``scripts/views/reference.tsv`` was written again from the same two reports.

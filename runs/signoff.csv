@@ -24,22 +24,26 @@ osux_top,bench_enqueue_rate_full_drops,0
 osux_top,bench_enqueue_rate_held,124
 osux_top,bench_enqueue_rate_limit_drops,0
 osux_top,bench_enqueue_rate_sent,124
+osux_top,bench_fan_in_aborts,0
+osux_top,bench_fan_in_full_drops,0
+osux_top,bench_fan_in_limit_drops,0
+osux_top,bench_fan_in_sent,336
 osux_top,bench_held_slots_ingress_losses,0
 osux_top,bench_isolated_latency_max_ns,61.96
 osux_top,bench_isolated_latency_min_ns,52.8
 osux_top,bench_port_cycles_per_frame,12
 osux_top,bench_workload_from_ns,3656.3
 osux_top,bench_workload_to_ns,6953.9
-osux_top,cell_area_um2,26804.1
+osux_top,cell_area_um2,27602.5
 osux_top,core_area_um2,197126
 osux_top,die_area_um2,199090
 osux_top,excepted_endpoints,1124
 osux_top,exceptions,62
-osux_top,hold_slack_ns,0.005061
+osux_top,hold_slack_ns,0.007447
 osux_top,max_delays_ns,19.8855
 osux_top,period_ns,0.7407
-osux_top,power_mw,449.358
-osux_top,setup_slack_ns,0.007242
-osux_top,synth_cells,101482
-osux_top,timed_endpoints,234950
-osux_top,wire_length_um,2.47508e+06
+osux_top,power_mw,454.747
+osux_top,setup_slack_ns,0.019424
+osux_top,synth_cells,105804
+osux_top,timed_endpoints,241222
+osux_top,wire_length_um,2.59124e+06

@@ -373,3 +373,10 @@ minutes) and read back against the reports of this run and of the
 partition's run above (``make views-check VIEWS_REFERENCE=...``): 36 of 36
 figures within 0.5 ps, the largest difference 0.0005 ps.
 ``scripts/views/reference.tsv`` was written again from the same two reports.
+
+On the same build, ``make -j 3 vt-share xcheck-port xcheck-top`` passed: SLVT
+is 2.3% of the synthesized partition's cells and 3.0% of the top's 105,804
+(limit 35%); the four-state reset runs of the partition (RTL and netlist,
+two seeds each) and of the top (RTL, mixed and netlist, two seeds each) pass
+with no unknown sample, and each level's bad RTL and bad netlist fail, as
+they must.
